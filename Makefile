@@ -22,7 +22,7 @@ TIME     := /usr/bin/time -f 'Elapsed %e s, peak memory %M kB'
 RTL      := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 COMMON   := flow/setup.tcl flow/plan.tcl constraints/llrf_core.sdc
 
-.PHONY: all synth floorplan place cts grt route eco final gds views ci ci-flow check-floorplan test-check-floorplan images FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds views ci ci-flow check-floorplan test-check-floorplan images final-image FORCE
 
 all: views check-floorplan
 
@@ -69,7 +69,7 @@ $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(COMMON))
 
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl $(COMMON))
+	$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/shift_view.tcl signoff/llrf_core.toml $(COMMON))
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$(BUILD)/5_3_eco.odb flow/final.tcl flow/clock_report.tcl flow/sram_report.tcl $(COMMON))
@@ -106,7 +106,11 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.stamp
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 	$(TIME) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# The ECO repairs on sign-off's own parasitics of the routed database
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
+	rm -rf $(BUILD)/eco_parasitics
+	$(SIGNOFF) --only parasitics -D stage=5_2_route -D build=$(BUILD) --out $(BUILD)/eco_parasitics \
+	  2>&1 | tee $(LOGS)/5_3_eco_parasitics.log
 	$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 # Database, DEF, netlist, SDC and SPEF of the final layout
@@ -308,5 +312,9 @@ images: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/2_floorplan.boxes $(BUILD)/2_floorplan.png straps
 	DB=$(BUILD)/3_place.odb BOXES=$(BUILD)/3_place.boxes $(OPENROAD) flow/layout_image.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/3_place.boxes $(BUILD)/3_place.png
+
+# Picture of the final layout, from its GDS
+final-image: $(BUILD)/6_final.gds
+	$(PYTHON_EXE) flow/layout_png.py $(BUILD)/6_final.gds $(KLAYOUT_DIR)/sg13g2.lyp $(BUILD)/6_final.png
 
 FORCE:

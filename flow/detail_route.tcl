@@ -4,13 +4,37 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage $build_dir/5_1_grt.odb
+
+# ROUTE_RESUME=1 takes up a routed database that this stage saved before
+# its antenna rounds, when the rounds were lost, and skips the first
+# route. Its global route must be the one of 5_1_grt.odb, whose hash is
+# written beside it and compared here.
+proc grt_hash {} {
+  return [lindex [exec sha256sum $::build_dir/5_1_grt.odb] 0]
+}
+set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME) eq "1"}]
+if {$resume} {
+  set source_file $build_dir/5_2_route_first.grt_sha256
+  if {![file exists $source_file] || [string trim [read [open $source_file]]] ne [grt_hash]} {
+    error "5_2_route_first.odb was not routed from this 5_1_grt.odb"
+  }
+  load_stage $build_dir/5_2_route_first.odb
+} else {
+  load_stage $build_dir/5_1_grt.odb
+}
 
 set_routing_layers -signal [join $plan(signal_layers) -] -clock Metal3-Metal5
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global routes"
 }
 
+set route_args [list \
+  -droute_end_iter 64 \
+  -output_drc $build_dir/logs/5_2_route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1]
+
+if {!$resume} {
 # ------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------
@@ -25,16 +49,14 @@ check_placement -verbose
 # Detailed route
 # ------------------------------------------------------------------
 
-set route_args [list \
-  -droute_end_iter 64 \
-  -output_drc $build_dir/logs/5_2_route_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1]
-
 detailed_route {*}$route_args
 
 # The routed database is kept before the antenna rounds, which can fail
 write_db $build_dir/5_2_route_first.odb
+set out [open $build_dir/5_2_route_first.grt_sha256 w]
+puts $out [grt_hash]
+close $out
+}
 
 # ------------------------------------------------------------------
 # Antenna rounds

@@ -9,15 +9,25 @@ load_stage $build_dir/5_2_route.odb
 set_routing_layers -signal [join $plan(signal_layers) -] -clock Metal3-Metal5
 set block [ord::get_db_block]
 
+source $flow_dir/shift_view.tcl
+
 # ------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_3_eco_before.spef
+# Sign-off's own extraction of this database, one file a corner (the
+# Makefile runs its parasitics check ahead of this stage), so that the
+# repair sees what sign-off reads: maximum RC at the slow corner,
+# minimum at the fast one, and its via resistances. The flow's own
+# extraction at nominal RC read setup 0.9 ns better than sign-off on the
+# first routed layout (run S1).
+set spef_dir $build_dir/eco_parasitics/parasitics
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  set spef_file $spef_dir/$name.spef
+  if {![file exists $spef_file]} {
+    error "sign-off parasitics $spef_file are missing"
+  }
+  read_spef -corner $corner $spef_file
 }
 
 report_tns
@@ -27,7 +37,11 @@ report_worst_slack -min
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
-puts [format "ECO: before, setup %.3f ns, hold %.3f ns" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+puts [format "ECO: before, setup %.3f ns, hold %.3f ns, %d slew and %d load misses" \
+  [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $slew_misses $cap_misses]
+report_check_types -max_slew -max_capacitance -violators
 
 # ------------------------------------------------------------------
 # Repair, when anything fails
@@ -43,11 +57,13 @@ proc placement_map {} {
   return $places
 }
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0} {
   remove_fillers
   set before [placement_map]
 
   global_route -start_incremental
+  # A margin against what the router changes around the new cells
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
   repair_timing -hold -hold_margin 0.02
 
@@ -106,7 +122,21 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -end_incremental
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -droute_end_iter 64 -output_drc $build_dir/logs/5_3_eco_drc.rpt -verbose 1
+  set route_args [list -droute_end_iter 64 -output_drc $build_dir/logs/5_3_eco_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+
+  # Rerouted nets can break the antenna rule again: diodes and another
+  # route, at most twice
+  set round 0
+  while {[check_antennas] > 0 && $round < 2} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 10
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$route_args
+    incr round
+  }
   check_antennas
 } else {
   puts "ECO: nothing to repair"

@@ -13,14 +13,16 @@ patience = 3
 # Build results
 # ------------------------------------------------------------------
 
-# An earlier stage can stand in for a partial run: -D stage=5_1_grt
+# An earlier stage can stand in for a partial run: -D stage=5_1_grt,
+# and another build folder: -D build=FOLDER
 [vars]
 stage = "6_final"
+build = "build/llrf_core"
 
 [files]
-synth = "build/llrf_core/1_synth.v"
-odb   = "build/llrf_core/$stage.odb"
-gds   = "build/llrf_core/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/$stage.odb"
+gds   = "$build/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
