@@ -62,7 +62,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0} 
   set before [placement_map]
 
   global_route -start_incremental
-  # A margin against what the router changes around the new cells
+  # A margin against what the router changes around the new cells; new
+  # buffers start at buf_2, as in the clock-tree and global-route stages
+  set_dont_use sg13g2_buf_1
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
   repair_timing -hold -hold_margin 0.02

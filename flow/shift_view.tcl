@@ -20,5 +20,11 @@
 
 unset_path_exceptions -hold -from [get_clocks clk]  -to [get_clocks pclk]
 unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# scan_en is held constant in both sign-off modes, so its paths carry no
+# check there. Its input delay counts from clk; without this cut, hold
+# repair put delay cells on its branches to the pclk registers and pushed
+# them past their 8 ns bound (-0.55 ns after the clock tree).
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
 set_output_delay -min 0.15 -add_delay {*}[at_mean_arrival clk] \
   [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
