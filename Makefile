@@ -270,6 +270,15 @@ test-gated-flops: $(CHECK_DB)
 	  { echo "gated-flops failed, but not on the missing clock gates"; cat $(LOGS)/gated_flops_bad.log; exit 1; }
 	@echo "gated-flops rejects a database without clock gates"
 
+# Worst SRAM read and SRAM input hold of each table, on the final
+# database with the parasitics of the last complete sign-off run
+SIGNOFF_OUT ?= build/signoff/llrf_core
+
+.PHONY: sram-timing
+sram-timing: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(OPENROAD) scripts/sram_timing.tcl 2>&1 | tee $(LOGS)/sram_timing.log
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
