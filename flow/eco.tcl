@@ -121,7 +121,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0} 
   }
   puts "ECO: [dict size $touched] nets routed again"
 
-  global_route -end_incremental
+  # With some 2,000 hold cells of the shift view, the incremental route
+  # spent over an hour in its congestion iterations on one thread. It
+  # stops after a few, and the detailed router clears what overflow
+  # remains around the new cells.
+  global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+    -congestion_report_file $build_dir/logs/5_3_eco_congestion.rpt
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   set route_args [list -droute_end_iter 64 -output_drc $build_dir/logs/5_3_eco_drc.rpt -verbose 1]
