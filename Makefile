@@ -46,6 +46,9 @@ gds:       $(BUILD)/6_final.gds
 stamp = @mkdir -p $(@D) $(LOGS); \
 	{ echo "N_LANES=$(N_LANES)"; sha256sum $(1); } > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+stamp_with = @mkdir -p $(@D) $(LOGS); \
+	{ echo "N_LANES=$(N_LANES)"; echo "$(2)"; sha256sum $(1); } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/1_synth.stamp: FORCE
 	$(call stamp,design.json $(RTL) constraints/llrf_core.sdc flow/config.mk flow/synth.tcl)
@@ -68,8 +71,12 @@ $(BUILD)/5_1_grt.stamp: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(COMMON))
 
+# ECO_VIEW=func leaves the hold checks of scan shift out of the ECO
+ECO_VIEW ?= shift
+export ECO_VIEW
+
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/shift_view.tcl signoff/llrf_core.toml $(COMMON))
+	$(call stamp_with,$(BUILD)/5_2_route.odb flow/eco.tcl flow/shift_view.tcl signoff/llrf_core.toml $(COMMON),ECO_VIEW=$(ECO_VIEW))
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$(BUILD)/5_3_eco.odb flow/final.tcl flow/clock_report.tcl flow/sram_report.tcl $(COMMON))

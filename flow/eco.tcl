@@ -9,7 +9,22 @@ load_stage $build_dir/5_2_route.odb
 set_routing_layers -signal [join $plan(signal_layers) -] -clock Metal3-Metal5
 set block [ord::get_db_block]
 
-source $flow_dir/shift_view.tcl
+# The hold checks of scan shift join the view unless ECO_VIEW=func. The
+# clock-tree and global-route stages repair them in bulk; a database
+# whose tree was built without them needs some 2,200 hold cells here,
+# and the incremental global route of that many stayed over an hour in
+# its maze routing, twice (run F2's ECO). Such a database takes
+# ECO_VIEW=func, and its shift-mode hold stays open.
+set eco_view shift
+if {[info exists ::env(ECO_VIEW)]} {
+  set eco_view $::env(ECO_VIEW)
+}
+if {$eco_view eq "shift"} {
+  source $flow_dir/shift_view.tcl
+} elseif {$eco_view ne "func"} {
+  error "ECO_VIEW is shift or func, not $eco_view"
+}
+puts "ECO: view $eco_view"
 
 # ------------------------------------------------------------------
 # Extracted parasitics
