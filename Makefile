@@ -124,7 +124,9 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(TIME) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
-# The layer file finds its LEFs from the DEF's folder
+# The layer file finds its LEFs from the DEF's folder. The SRAM's LEF
+# declares its bit-cell kit cells, which the DEF never places and the
+# macro's GDS holds under its own hierarchy: they may stay empty.
 KLAYOUT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_INPUTS  := $(KLAYOUT_DIR)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
@@ -135,6 +137,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	  --lef-files $(CURDIR)/$(BUILD)/klayout_tech.lef $(KLAYOUT_DIR)/lef/sg13g2_stdcell.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	  --map-files $(KLAYOUT_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' \
 	$(TIME) klayout -zz -rd design_name=llrf_core -rd in_def=$(BUILD)/6_final.def \
 	  -rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(KLAYOUT_DIR)/sg13g2.map \

@@ -16,7 +16,20 @@ write_db $build_dir/6_final.odb
 # The DEF and the database are written ahead of extraction, which
 # drops the router's patches
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $build_dir/6_final.v
+# Cells without a Liberty view (fill, taps) carry no logic
+proc physical_only_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[get_lib_cells -quiet */$name] eq ""} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
 write_sdc -no_timestamp $build_dir/6_final.sdc
 
 define_process_corner -ext_model_index 0 typical
