@@ -392,6 +392,11 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Buffers and the delay cells of hold repair pass a chain on unchanged
+proc passes_on {cell} {
+  return [expr {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]}]
+}
+
 # Next element of a chain: the scan flop or lockup latch that the net
 # feeds through its scan or data pin, looking through buffers
 proc next_element {net} {
@@ -407,7 +412,7 @@ proc next_element {net} {
       lappend found [list flop $inst]
     } elseif {$pin eq "D" && $cell eq $::plan(lockup_cell)} {
       lappend found [list latch $inst]
-    } elseif {$pin eq "A" && [string match sg13g2_buf_* $cell]} {
+    } elseif {$pin eq "A" && [passes_on $cell]} {
       lappend found {*}[next_element [[$inst findITerm X] getNet]]
     }
   }
@@ -422,7 +427,7 @@ proc reaches_port {net name} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A" && [passes_on [[$inst getMaster] getName]]} {
       if {[reaches_port [[$inst findITerm X] getNet] $name]} {
         return 1
       }

@@ -2,7 +2,8 @@
 # scan_chains_swapped.tcl   two scan connections swapped between chains
 # ------------------------------------------------------------------
 
-# Scan data pin fed by a net, looked for through buffer trees
+# Scan data pin fed by a net, looked for through buffer trees and the
+# delay cells of hold repair
 proc scan_load {net} {
   set pending [list $net]
   while {[llength $pending]} {
@@ -17,7 +18,7 @@ proc scan_load {net} {
       if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* $master])} {
         return $iterm
       }
-      if {$pin eq "A" && [string match sg13g2_buf* $master]} {
+      if {$pin eq "A" && ([string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master])} {
         lappend pending [[$inst findITerm X] getNet]
       }
     }
