@@ -63,13 +63,13 @@ $(BUILD)/3_place.stamp: $(BUILD)/3_global_place.odb FORCE
 	$(call stamp,$(BUILD)/3_global_place.odb flow/place.tcl $(COMMON))
 
 $(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl $(COMMON))
+	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/shift_view.tcl $(COMMON))
 
 $(BUILD)/5_1_grt.stamp: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/global_route.tcl $(COMMON))
+	$(call stamp,$(BUILD)/4_cts.odb flow/global_route.tcl flow/shift_view.tcl $(COMMON))
 
 $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(COMMON))
+	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/shift_view.tcl $(COMMON))
 
 # ECO_VIEW=func leaves the hold checks of scan shift out of the ECO
 ECO_VIEW ?= shift

@@ -28,6 +28,7 @@ detailed_placement
 # Port budgets count from the mean arrival once the tree is built
 set ::clock_tree_built 1
 read_sdc $flow_dir/../constraints/llrf_core.sdc
+source $flow_dir/shift_view.tcl
 estimate_parasitics -placement
 
 report_clock_skew -setup
@@ -37,7 +38,15 @@ report_clock_skew -hold
 # Timing repair
 # ------------------------------------------------------------------
 
-repair_design
+# Sign-off reads slew and load at maximum RC (1.12 times nominal) with
+# its own via resistances. On the first routed layout, repair without
+# margins left 58 slews and 150 loads over their limits there, and a
+# reset tree of buf_1 cells at 2 ns slew that cost 0.9 ns of setup.
+# Repair buffers start at buf_2: the buf_1 trees that repair built drove
+# 100 to 330 fF at 0.7 to 2 ns slew, on the core reset (run S1) and on
+# the APB decode (this stage, before this line)
+set_dont_use sg13g2_buf_1
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_connect

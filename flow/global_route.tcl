@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb
+source $flow_dir/shift_view.tcl
 
 # ------------------------------------------------------------------
 # Layers
@@ -38,7 +39,11 @@ report_worst_slack -min
 # ------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+# Repair buffers start at buf_2: the buf_1 trees that repair built drove
+# 100 to 330 fF at 0.7 to 2 ns slew, on the core reset (run S1) and on
+# the APB decode (this stage, before this line)
+set_dont_use sg13g2_buf_1
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -48,7 +53,11 @@ global_route -end_incremental -congestion_report_file $build_dir/logs/5_1_conges
 # Antennas
 # ------------------------------------------------------------------
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Diodes only: of 691 nets over the ratio here, 297 took jumpers, and
+# the detailed router left 207 nets over it, mostly scan hops and bank
+# read buses on long Metal3 and Metal4 runs. A diode beside the gate
+# holds whatever layers the router picks.
+repair_antennas sg13g2_antennanp -diode_only -iterations 5 -ratio_margin 30
 global_connect
 check_placement -verbose
 check_antennas
