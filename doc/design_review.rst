@@ -51,8 +51,13 @@ exists and passes.
      - Placed and routed timing with the worst SRAM read path of each table
        at the slow corner, and hold on the SRAM input pins at every corner,
        in runs/
-     - open: the first routed run misses hold at 25 SRAM inputs by up
-       to 0.15 ns at the fast corner before its ECO (sign-off run S1)
+     - open: on the final layout (run F2, ``make sram-timing`` with the
+       parasitics of sign-off run S2) the worst read from the macros has
+       +0.02 ns of setup in SP, +0.53 ns in FF and +0.04 ns in ER at the
+       slow corner; hold at the macro inputs is +0.02, +0.13 and +0.36 ns
+       at the slow corner and -0.03, +0.03 and +0.02 ns at the fast one.
+       The one miss is SP bank 3's ``A_DIN[5]`` (-0.025 ns in S2); the
+       ECO had repaired it on an estimate
    * - DR-3
      - A commit during a pulse loaded the shadow at or during the learning
        pass, which then used two advances or updated FF twice. A pending
@@ -125,7 +130,15 @@ exists and passes.
        65%, the lane map follows the mask.
      - Routed-netlist power of the flat-top and partial-load windows from
        ``workload`` and ``partial``, with a breakdown per unit, in runs/
-     - open: no routed run yet
+     - open: the final netlist of run F2 with its SPEF (power-windows)
+       draws 24.86 mW at flat top, 17.65 mW (71.0%) under partial load
+       and 4.62 mW (18.6%) idle, over both limits. Lanes 8.28 to
+       4.66 mW, complex multiplier 2.59 to 1.56 mW, feedback 0.88 to
+       0.86 mW, clock buffers of the gated branches 5.15 to 2.90 mW, and
+       the top level (the ungated clock root with its 22 delay buffers,
+       the ungated registers and repair buffers) 5.87 to 5.81 mW, of
+       which 3.34 mW stays when idle. Lanes and multiplier carry 44% of
+       flat-top, short of the 70% that the 65% limit needs
    * - DR-9
      - ``presetn`` sat in the APB budget row while asynchronous, and
        ``rst_n`` had no bound, which left the reset synchronizers' pins
@@ -135,9 +148,14 @@ exists and passes.
        left the APB budget row (section 2).
      - Early sign-off run in CI, and the full run in ``func`` and
        ``scan_shift``
-     - early run passes in CI; on the first routed layout the reset
-       bound holds but recovery misses by 0.32 ns through the reset's
-       buffer tree (sign-off run S1), open
+     - open: the early run passes in CI; in the complete run S2 on the
+       final layout recovery and removal pass in ``scan_shift``, removal
+       passes in ``func``, and recovery in ``func`` misses by 0.25 ns at
+       16 feedback registers through the core reset's buffer tree (S1:
+       -0.32 ns). Removal has 1.23, 0.70 and 0.43 ns in ``func`` and
+       0.26, 0.12 and 0.01 ns in ``scan_shift`` (slow, typical, fast);
+       constrained (19 of 19) and exceptions (3 of 3) pass, with both
+       reset inputs under their 8.0 ns bound
    * - DR-10
      - A path from an APB input to ``apb_prdata``, ``apb_pready`` or
        ``apb_pslverr`` would have about 1.4 ns left after both 9 ns

@@ -16,3 +16,10 @@ F1-grt,6d3d44e,2,global route,51979,62804,58,-0.05,-0.14,-0.09,0,not run,2014231
 F1-drt,6d3d44e,2,detailed route,51979,,,,,,0,0,,router converged to 0 markers in 87 min; 207 antenna nets; the antenna round stopped on DPL-0036 with the fill in place and nothing was saved
 F2-drt,c9b5624,2,detailed route,51979,,,,,,0,0,,same database as F1-grt; router converged to 0 markers again; saved as 5_2_route_first before the antenna rounds
 S1,c9b5624,2,sign-off of 5_2_route_first,51979,,,-0.91,-36.18,-0.15,0,0,,partial sign-off (layout and timing); 207 antenna nets; scan_shift hold -1.06 ns; recovery -0.32 ns
+F2-ant,6820873,2,antenna rounds,51979,,,,,,0,0,,resumed from 5_2_route_first; 207 antenna nets; two rounds (249 then 11 diodes) to 0 antenna nets and 0 router markers; 93 min on 6 threads
+F2-eco,11176bd,2,ECO with ECO_VIEW=func,51979,,,-0.92,-47.58,-0.15,,0,,before repair on sign-off's parasitics; 145 buffers and 65 resized for setup to +0.02 estimated; 48 hold buffers; 677 nets rerouted to 0 markers; antenna rounds 45 then 3 then 2 nets; two attempts with the shift-mode view (2221 hold cells) stopped in incremental global route
+F2-final,a195484,2,final database and GDS,51979,63362,58,0.07,0.00,-0.05,,0,2018821,flow STA on its own extraction at nominal RC; 973 antenna diodes; 8480 repair buffers; 2810 clock buffers
+S2,a195484,2,complete sign-off of 6_final,51979,63362,58,-0.27,,-0.025,0,0,,first complete run; func setup -0.27 ns and recovery -0.25 ns on the core reset tree; scan_shift hold -1.06 ns on 801 paths; 2 antenna nets; LVS passes
+F3-cts,81f33b8,2,clock tree,51979,,59,-0.54,-77.22,0.00,,,2039585,shift-mode hold view: 2343 hold buffers (F1: 754); setup -0.54 ns on scan_en to pclk registers and APB decode after legalization
+F3-grt,81f33b8,2,global route,51979,,59,-3.62,-14.67,-0.29,0,,2054064,repair to +0.05/+0.05 then 669 antenna nets took 1061 diodes and setup fell to -3.62 ns (APB read multiplexer)
+F3-drt,81f33b8,2,repair and detailed route,51979,,,-0.43,-0.79,-0.21,,,,repair on global routes with diodes; 173 antenna nets left; router 57214 to 7203 markers in 6 iterations; stopped unconverged after 4.5 h on 8 threads

@@ -9,47 +9,57 @@ feedforward table, and drives the vector-modulator DAC. Three tables of
 a learning engine updates the feedforward table between pulses. The host
 programs the block over APB on its own clock.
 
-![Placed llrf_core: SRAM array against the north edge, units in data-flow order along the south pins](doc/images/llrf_core_place.png)
+![Final llrf_core layout: twelve SRAMs in three rows against the north edge, logic below them, routed on Metal1 to Metal5](doc/images/llrf_core_final.png)
 
-The picture is the detailed placement of the trial netlist at two lanes
-(cells coloured by unit: lanes blue, complex multiplier purple, feedback
-red, learning engine orange, sequencer green, APB and shadow yellow, table
-ports and bank registers brown).
+The picture is the final GDS of run F2 (flow of commit a195484), drawn by
+`make final-image` with the kit's layer colours: the SRAM array in yellow
+against the north edge, the standard-cell logic and its wiring below it.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `a633b13`.
-The frozen design has been placed, given its clock tree, globally routed
-with no overflow and detail routed to zero router markers (runs F1 and F2
-in the run table). The sign-off command has judged that routed database
-with its layout and timing checks only (run S1, run record "sign-off on
-the first routed layout"). The antenna rounds, the ECO, the GDS, a
-complete sign-off run, DRC and LVS are open, and each open item stands in
-`signoff/pending` with its figure. Rows below name their runs; the flow is
-that of commit `c9b5624`.
+The design is **not signed off**: the first complete sign-off run (S2)
+ends with SIGNOFF FAIL: 24 checks pass, among them LVS, DRC (862 rules, no
+marker; density is not checked), gate-level simulation and the RTL match,
+and slack, clocks, electrical and antenna fail. The pending list that S2
+read was written before it; with the rows corrected to S2's figures, a run
+of those four checks ends OPEN (every failure listed), and DRC's only
+failing item was the stale pending row, now removed. The RTL is frozen at
+commit `a633b13`. Run F2 took the frozen design through clock tree, global
+and detailed route, two antenna rounds, an ECO on sign-off's own
+parasitics, the final database and the GDS (flow of commit a195484, run
+record "antenna rounds, ECO, GDS and the first complete sign-off"). Every
+item that S2 fails stands in `signoff/pending` with its figure; the sign-
+off record is `runs/signoff.csv`.
+
+The flow at the head of `main` differs from F2's in the clock-tree,
+global-route and detailed-route stages (run F3 in the same record): the
+hold checks of scan shift are repaired from the clock tree on, repair
+keeps slew and load margins against maximum RC, and antenna repair uses
+diodes only. F3 has not yet reached its GDS, so every figure below is
+F2's.
 
 | Target (the specification's) | Bound | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 in every mode | -0.91 ns, 124 endpoints, all on the core reset's buf_1 tree into the root gates' enables; recovery -0.32 ns on the same tree | S1 | open |
-| Hold, 50 ps uncertainty, every corner | hold slack >= 0 in every mode | func -0.15 ns at the fast corner (25 SRAM inputs, before the ECO); scan_shift -1.06 ns (801 pclk-to-clk data paths) | S1 | open |
-| Slew, capacitance, fanout | Liberty's limits | 58 slews and 150 loads over the limits at the slow corner | S1 | open |
-| Antennas | none | 207 nets before the antenna rounds | S1 | open |
-| Placement, macros, grid, parasitics, corners | sign-off | pass | S1 | met on the routed database |
-| Throughput | cycles per update + 8 x lanes <= 48 | 32 + 16 = 48 | bench `workload`, CI | met |
-| Loop latency | <= 28 cycles | 24 cycles | bench `workload`, CI | met |
-| Learning pass over 2,048 slots | <= 8,000 cycles | 4,123 cycles | bench `learn_full`, CI | met |
-| Size | about 32,000 placed cells (limit 64,000, synthesis up to 1.5 times) | 51,979 synthesized (50,763 without buffers), 62,804 placed at global route | F1 | above the plan, within the limit |
-| Flops behind clock gates | >= 90% | 98.8% (6,894 of 6,975) | gated-flops on the global-route database | met |
-| Outline | 1.4:1 at 52% starting utilization | 2,225.76 x 1,591.38 um die (1.3986:1), 0.520 | check-floorplan on F1 | met |
-| Pins, macro array, keep-outs, scan chains | specification sections 14 and 15 | all pass; chains of 872 x 7 and 871 flops | check-floorplan on F1 | met |
-| Scan shift through every chain | every scan_out returns its scan_in pattern after its chain length | passed on the trial netlist's placement | scan-sim | to repeat on the routed netlist |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty | setup slack >= 0 in every mode | -0.27 ns, 13 endpoints: the core reset synchronizer into the SRAM banks' gate enables; recovery -0.25 ns, 16 endpoints, on the same reset tree (S1: -0.91 and -0.32) | S2 | open |
+| Hold, 50 ps uncertainty, every corner | hold slack >= 0 in every mode | func -0.025 ns at one SRAM input (fast corner); scan_shift -1.06 ns on 798 to 801 pclk-to-clk paths and -0.07 ns on 21 APB outputs, not repaired on this database | S2 | open |
+| Slew, capacitance, fanout | Liberty's limits | 2 slews over 2.507 ns (an SRAM bank's gate enable); 43 loads over 300 fF at the slow corner, 3 SRAM outputs over 64 fF at the fast one (S1: 58 slews, 150 loads); clock slew 328 ps at 9 bank clock pins at the typical corner, limit 150 ps | S2 | open |
+| Antennas | none | 2 nets (ratios 484 and 258, limit 200) after the ECO's two rounds (S1: 207 nets) | S2 | open |
+| LVS, placement, macros, grid, parasitics, corners, structure, equivalence, crossings | sign-off | pass | S2 | met |
+| DRC | the kit's deck, no violation | 862 rules, no marker, GDS equal to the database; density not checked by the command | S2 | met |
+| Netlist simulations, RTL match | sign-off | gatesim 24 of 24 (synthesized and final netlists, three random starts and all ones), rtl 7 of 7 | S2 | met |
+| Throughput | cycles per update + 8 x lanes <= 48 | 32 + 16 = 48 | bench `workload`, S2 | met |
+| Loop latency | <= 28 cycles | 24 cycles | bench `workload`, S2 | met |
+| Learning pass over 2,048 slots | <= 8,000 cycles | 4,123 cycles | bench `learn_full`, S2 | met |
+| Size | about 32,000 placed cells (limit 64,000, synthesis up to 1.5 times) | 51,979 synthesized (50,763 without buffers), 63,362 placed in the final database (973 of them antenna diodes) | F2 | above the plan, within the limit |
+| Flops behind clock gates | >= 90% | 98.8% (6,894 of 6,975) | gated-flops on the final database | met |
+| Outline | 1.4:1 at 52% starting utilization | 2,225.76 x 1,591.38 um die (1.3986:1), 0.520; 58% at the end | check-floorplan on the final database | met |
+| Pins, macro array, keep-outs, scan chains | specification sections 14 and 15 | all pass; chains of 872 x 7 and 871 flops | check-floorplan on the final database | met |
+| Scan shift through every chain | every scan_out returns its scan_in pattern after its chain length | 8 chains, 0 mismatches, 3,744 cycles | scan-sim on the final netlist | met |
 | No unknown control output after reset | four-state simulation | every output known after reset, an ID read and a commit | xprop-sim on the frozen synthesized netlist | met |
-| Idle power | <= 15% of flat-top | 4.2% on the trial netlist's placement (estimate) | power-windows | to repeat on the routed netlist |
-| Partial-load power | <= 65% of flat-top | 61.9% on the trial netlist's placement (estimate) | power-windows | to repeat on the routed netlist |
-| Static IR drop | <= 1.6% at flat-top power (2% at 1.25 times) | 0.23% VDD on the trial netlist's grid, which has since changed | ir-windows | to repeat on the routed grid |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; coverage passes; 28 of 30 and 19 of 20 | sign-off bench, coverage, mutants | met |
-| Crossings, equivalence, structure, size | sign-off | crossings 13 of 13, equiv 6 of 6, size 2 of 2 on the global-route netlist; structure listed the ignored byte-address bits, now allowed | partial sign-off runs | to repeat on the final netlist |
-| DRC, LVS, power, IR, netlist simulations | sign-off | not run: no final GDS yet | complete sign-off run | open |
+| Idle power | <= 15% of flat-top | 18.6% (4.62 of 24.86 mW); the ungated clock root with its 22 delay buffers draws most of it | power-windows on the final netlist with its SPEF | open |
+| Partial-load power | <= 65% of flat-top | 71.0% (17.65 mW) | power-windows on the final netlist with its SPEF | open |
+| Static IR drop | <= 2% at 1.25 times flat-top power | VDD 0.661%, VSS 0.654% | ir-windows on the final grid; sign-off ir passes | met |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 bench items pass; coverage 3 of 3; mutants 2 of 2 | S2 | met |
 
 Known weak points, each listed where it was found: the mutant draw keeps
 three survivors, two Booth digits of zero whose sign changes nothing and
@@ -57,8 +67,11 @@ a lane result enable that is not visible at the ports, shown by analysis
 and not by proof (run record "RTL freeze"); the bench's sweep of a trigger
 against a commit proves from the ports one pulse per trigger with one
 configuration, but not where the boundary sits against the copy edge; the
-power and IR figures above are estimates from the trial netlist's
-placement.
+clock tree's root carries a chain of 22 `sg13g2_buf_16` delay buffers that
+balance the ungated registers against the gated branches, and they set
+most of the idle power; the `pclk` tree arrives about 0.8 ns before the
+`clk` tree at the slow corner, which is what the shift-mode hold misses
+come from.
 
 ## RTL freeze
 
@@ -90,9 +103,11 @@ placed database, and the floorplan and scan check with its bad input.
 | `make place` | global placement in unit regions, scan chains, repair, detailed placement, `3_place.odb` |
 | `make cts` | clock tree, port budgets from the built tree, setup and hold repair, `4_cts.odb` |
 | `make grt` | global route, repair on routed lengths, antenna repair, `5_1_grt.odb` |
-| `make route` | fill, detailed route and antenna rounds, `5_2_route.odb` |
-| `make eco` | repair on extracted parasitics of the routed database, `5_3_eco.odb` |
+| `make route` | repair with the diodes in place, fill, detailed route (saved as `5_2_route_first.odb`) and antenna rounds, `5_2_route.odb`; `ROUTE_RESUME=1` takes up the saved route for the rounds |
+| `make eco` | slew, load, setup and hold repair on the parasitics that sign-off extracts from the routed database, reroute and antenna rounds, `5_3_eco.odb`; `ECO_VIEW=func` leaves the shift-mode hold checks out |
 | `make gds` | final database, DEF, netlist, SDC, SPEF and GDS, `6_final.*` |
+| `make final-image` | picture of the final GDS, `6_final.png` |
+| `make sram-timing` | worst SRAM read and input hold of each table, with the parasitics of the last sign-off run |
 | `make views` | hand-off views in `build/llrf_core/views` |
 | `make signoff` | every result from a clean checkout to GDS, then the sign-off command and the project's own checks |
 | `make own-checks` | check-floorplan, scan-sim, xprop-sim, power-windows, ir-windows, gated-flops, each with its bad input |
