@@ -28,8 +28,8 @@ commit `a633b13`. Run F2 took the frozen design through clock tree, global
 and detailed route, two antenna rounds, an ECO on sign-off's own
 parasitics, the final database and the GDS (flow of commit a195484, run
 record "antenna rounds, ECO, GDS and the first complete sign-off"). Every
-item that S2 fails stands in `signoff/pending` with its figure; the sign-
-off record is `runs/signoff.csv`.
+item that S2 fails stands in `signoff/pending` with its figure; the
+sign-off record is `runs/signoff.csv`.
 
 The flow at the head of `main` differs from F2's in the clock-tree,
 global-route and detailed-route stages (run F3 in the same record): the
