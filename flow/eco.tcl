@@ -114,6 +114,42 @@ proc unbuffered_inputs {} {
   }
   return $ports
 }
+# Driver pins of the slew and load violations that STA reports, nets
+# driven by a port or by the clock tree left out (the port buffers and
+# the clock-buffer sizing take those)
+proc overloaded_drivers {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+      error "ECO: unparsed violation line: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "ECO: violation on $name, which is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {POWER GROUND CLOCK} || [llength [$db_net getBTerms]] > 0} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    dict set drivers [get_full_name $driver] $driver
+  }
+  return [dict values $drivers]
+}
 proc eco_buffer {master name input output x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
@@ -210,6 +246,52 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0 |
     }
   }
   puts "ECO: $upsized registers upsized for load"
+
+  # Drivers that stay over their slew or load limit after repair_design,
+  # because no stronger cell of them exists: table ports' nand3_1 gates
+  # driving 350 to 410 um of wire, hold delay cells driving a bank's
+  # scan link, an sdfrbpq_2 and an SRAM output (run S4). Each gets a
+  # buffer at its output pin that takes over all of its loads.
+  set buffered 0
+  foreach driver [overloaded_drivers] {
+    set net   [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+    if {!$ok} {
+      error "ECO: no position for the pin [get_full_name $driver]"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins [lmap pin $loads {get_full_name $pin}] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_drive_$buffered -net_name eco_drive_net_$buffered
+    puts "ECO: buffer eco_drive_$buffered at [get_full_name $driver], [llength $loads] loads"
+    incr buffered
+  }
+  puts "ECO: $buffered drivers buffered for slew or load"
+
+  # Clock buffers whose output slew at the slow corner exceeds twice the
+  # typical clock-slew limit take the next stronger cell. A delay buffer
+  # (buf_4) of the tree drove a star net of 374 fF over 1 mm at 600 ps,
+  # and the SRAM bank branch behind it arrived 1.2 ns after the mean in
+  # scan shift, the port-skew miss of run S4.
+  set resized 0
+  foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
+    set inst [sta::sta_to_db_inst $cell]
+    set net  [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} {
+      continue
+    }
+    set slew [get_property [get_pins -of_objects $cell -filter "direction == output"] slew_max]
+    if {$slew > 0.3} {
+      replace_cell $cell sg13g2_buf_[expr {2 * $size}]
+      puts [format "ECO: clock buffer %s %s to buf_%d at %.0f ps" [get_full_name $cell] $master [expr {2 * $size}] [expr {$slew * 1000}]]
+      incr resized
+    }
+  }
+  puts "ECO: $resized clock buffers sized up for slew"
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
   repair_timing -hold -hold_margin 0.02
 
