@@ -407,6 +407,14 @@ sram-timing: $(BUILD)/6_final.odb
 	@mkdir -p $(LOGS)
 	SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(OPENROAD) scripts/sram_timing.tcl 2>&1 | tee $(LOGS)/sram_timing.log
 
+# Cells that the flow added, by step and by cause (setup, hold, slew,
+# load, ports, tree levels, antenna), from the database in DB (default
+# the final one), which is only read
+.PHONY: added-cells
+added-cells:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) scripts/added_cells.tcl 2>&1 | tee $(LOGS)/added_cells.log
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------

@@ -132,6 +132,7 @@ placed database, and the floorplan and scan check with its bad input.
 | `make check-views` | LEF against GDS (outline, every pin), Liberty of each corner against the last sign-off run's port timing, netlist and SPEF against the database's nets; `make test-check-views` shows it failing on a moved pin |
 | `make power-report` | power of the three bench windows on the final netlist with its SPEF, per unit and per clock-tree level, and static drop per rail with its worst pin and the current of each of the six taps; summary in `build/llrf_core/power_summary.txt` |
 | `make readme-image` | the README picture, `doc/images/llrf_core_layout.png`, from the final database |
+| `make added-cells` | cells that the flow added, by step and by cause (setup, hold, slew, load, ports, tree levels, antenna), read from the final database |
 | `make signoff` | every result from a clean checkout to GDS, then the sign-off command and the project's own checks |
 | `make own-checks` | check-floorplan, scan-sim, xprop-sim, power-report, gated-flops, each with its bad input |
 | `make ci` | the checks above, as CI runs them |
