@@ -41,3 +41,6 @@ G5-eco,34ac9db,2,ECO round on sign-off's parasitics (ECO_VIEW=shift),52993,,58,-
 S3,35f0fa5 (database of G5-eco),2,complete sign-off of 6_final,52933,67143,58,-1.78,,-0.008,0,0,3542030,SIGNOFF FAIL with 25 checks passing; setup -1.78 ns at 3 scan_in paths; shift hold -0.008 ns at 1 APB input; 159 slews (test_mode); 54 loads; antennas 0; clock slew 131 ps; power 19.76 mW; partial 62.8%; idle 14.2%; 64 min
 G5-eco2,769e236 (second round on S3's database),2,second ECO round on S3's parasitics,52993,,58,-1.86,,-0.008,,0,,before repair (matches S3); test_mode: port buffer and 26 unit buffers; 105 registers to sdfrbpq_2; setup to +0.034 and 6 hold cells by its estimate; 626 nets rerouted; antenna rounds 18 then 1 then 0; 56 min on 8 threads
 S4,b1aaf5b (database of G5-eco2),2,complete sign-off of 6_final,52933,,58,0.041,,0.006,0,0,3542030,SIGNOFF FAIL with 27 checks passing; slack 42 of 42 (func setup +0.041 ns; hold +0.006 ns at fast in both modes); antennas 0; 6 slews and 5 loads at slow; port register skew 1.2036 ns of 1.2 in scan_shift slow; own checks pass (19.76 mW; partial 62.8%; idle 14.2%; IR 0.576% and 0.659%); 80 min
+T1-eco1,2eb23f7 (route of G5),2,ECO round 1 by the new script on sign-off's parasitics of the routed database,52993,,58,-1.86,,-0.48,,0,,before repair: 167 slews and 75 loads; test_mode port buffer and 26 unit buffers; 35 repair buffers; 117 registers to sdfrbpq_2; 12 drivers buffered (3 table-port nand3_1; 3 hold cells; 5 read registers; 1 SRAM output); 3 clock buffers buf_4 to buf_8 (595; 424; 379 ps); 13 gates sized for setup; 10 hold cells; 828 nets rerouted; antenna rounds 31 then 2 then 0; 67 min on 12 threads beside another route
+T1-eco2,2eb23f7,2,ECO round 2 on sign-off's parasitics of T1-eco1,52993,,58,0.049,,-0.014,,0,,before repair: 0 slews and 1 load (rdata[5] at 610 of 600 fF); 5 repair buffers; 8 registers to sdfrbpq_2; 1 driver buffered; delaybuf_143_clk buf_8 to buf_16 (307 ps); 2 hold cells; 65 nets rerouted; antenna rounds 4 then 0; 47 min on 12 threads
+T1,2eb23f7 (database of T1-eco2),2,sign-off --only slack electrical clocks antenna,,,58,0.041,,0.020,,0,,SIGNOFF PARTIAL with the 4 groups passing: setup +0.041 ns (func slow); hold +0.020 ns (fast; both modes); 0 slews (worst 2.398 of 2.507 ns) and 0 loads (worst 597.1 of 600 fF); port register skew in scan shift 0.797 ns of 1.2 (S4: 1.2036); clock slew 133 ps; antennas 0; 7 min 18 s on 4 threads

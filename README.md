@@ -17,29 +17,27 @@ Metal5 straps over the macros and the TopMetal1 straps of the grid.
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run, S4
-(layout of run G5 after its second ECO round, commit b1aaf5b, 80
-minutes), read SIGNOFF FAIL with 27 checks passing. It met
-setup, hold, recovery and removal in both modes at every corner, and
-antennas, clock slew, LVS and DRC (no marker; density is not checked by
-the command), but its electrical check found 6 slews and 5 loads over
-their limits at the slow corner: three table-port gates and three hold
-cells that drive 340 to 470 um of wire, one register output at 622 fF
-of 600 and one SRAM output at 67.3 fF of 64. None of these drivers has
-a stronger cell; the next ECO round buffers them at their outputs. The
-clocks check also failed on the port registers' skew in scan shift at
-the slow corner, 1.2036 ns against 1.2 ns at 4 registers, which S3 had
-met at 1.194 ns. These items stand in `signoff/pending`, written after
-S4 and not yet confirmed by a run of the command. The project's own checks all pass on S4's
-database, the power limits among them (partial load 62.8%, idle 14.2%;
-limits 65% and 15%). Run record "the head routed, its ECO rounds and
-sign-off S3 and S4".
+The design is **not signed off** at this commit. The last complete
+sign-off run, S4 (layout of run G5 after its second ECO round, commit
+b1aaf5b, 80 minutes), read SIGNOFF FAIL with 27 checks passing: its
+electrical check found 6 slews and 5 loads over their limits at the
+slow corner, on drivers with no stronger cell, and its clocks check
+found the port registers' skew in scan shift at the slow corner at
+1.2036 ns against 1.2 ns, caused by one latency-balance buffer that
+drove 374 fF of clock wire at 600 ps of slew ahead of the SRAM bank
+branches.
 
-S4's database comes from the routed database of run G5, one ECO round
-by the script of commit 34ac9db (checked by sign-off S3) and a second
-round by the script of commit 769e236, run by hand on S3's database. A
-`make` at the head runs both rounds with the newer script and was not
-run; release 1.0 needs that clean run.
+The ECO script of commit 2eb23f7 buffers such drivers at their outputs
+and sizes up clock buffers over 300 ps of slew. Trial T1 ran both ECO
+rounds of that script on G5's routed database, and a sign-off run of
+the four groups that S4 failed passed on it: slack 42 of 42 (setup
++0.041 ns, hold +0.020 ns), electrical 19 of 19, clocks 13 of 13 (port
+register skew 0.797 ns), antenna. T1 is a partial run
+(SIGNOFF PARTIAL), not a sign-off. Release 1.0 is the complete `make
+signoff` of commit 2eb23f7 from a clean checkout; until its record
+lands, the figures below are S4's where no other run is named. Run
+records "the head routed, its ECO rounds and sign-off S3 and S4" and
+"the third ECO fix, trial T1 and release 1.0".
 
 The table gives each target with its best figure, the run and the
 commit that gave it.
