@@ -53,15 +53,17 @@ exists and passes.
      - Placed and routed timing with the worst SRAM read path of each table
        at the slow corner, and hold on the SRAM input pins at every corner,
        in runs/
-     - closed: on the final layout of run G5 after its second ECO round
-       (``make sram-timing`` with the parasitics of sign-off run S4) the
-       worst read from the macros has +0.97 ns of setup in SP, +1.02 ns
-       in FF and +1.17 ns in ER at the slow corner; hold at the macro
-       inputs is +0.11, +0.17 and +0.05 ns at the slow corner and +0.11,
-       +0.09 and +0.09 ns at the fast one. The SRAM clock pins carry
-       0.05 ns of extra hold uncertainty in the flow's view from the
-       clock tree on (S2 on F2: +0.02, +0.53, +0.04 ns read; -0.025 ns
-       hold at SP bank 3's ``A_DIN[5]``)
+     - closed: on the final layout of release 1.0 (commit 2eb23f7;
+       ``make sram-timing`` with the parasitics of trial T1, whose
+       database has the same DEF and netlist) the worst read from the
+       macros has +0.99 ns of setup in SP, +1.02 ns in FF and +1.18 ns in
+       ER at the slow corner; hold at the macro inputs is +0.54, +0.51
+       and +0.36 ns at the slow corner and +0.20, +0.19 and +0.11 ns at
+       the fast one (S4: +0.11, +0.17, +0.05 and +0.11, +0.09, +0.09 ns;
+       the bank branches' clock now arrives earlier, section 13.4). The
+       SRAM clock pins carry 0.05 ns of extra hold uncertainty in the
+       flow's view from the clock tree on (S2 on F2: +0.02, +0.53,
+       +0.04 ns read; -0.025 ns hold at SP bank 3's ``A_DIN[5]``)
    * - DR-3
      - A commit during a pulse loaded the shadow at or during the learning
        pass, which then used two advances or updated FF twice. A pending
@@ -135,15 +137,14 @@ exists and passes.
        65%, the lane map follows the mask.
      - Routed-netlist power of the flat-top and partial-load windows from
        ``workload`` and ``partial``, with a breakdown per unit, in runs/
-     - closed: the routed netlist of run G5 after its second ECO round,
-       with its SPEF (``make power-report`` on the database of sign-off
-       run S4), draws 19.76 mW at flat top, 12.40 mW (62.8%) under
-       partial load and 2.80 mW (14.2%) idle, within both limits. Lanes
-       8.39 to 4.14 to 0.01 mW, complex multiplier 2.61 to 1.52 to
-       0.00 mW, feedback 0.80 to 0.78 to 0.00 mW, the whole clock tree
-       5.31 to 3.92 to 1.75 mW, of which 1.72 mW in the 138 buffers ahead
-       of every gate (section 13.3). S2 on F2 had drawn 24.86 mW, 71.0%
-       and 18.6%
+     - closed: the routed netlist of release 1.0 (commit 2eb23f7), with
+       its SPEF (``make power-report`` in its ``make signoff``), draws
+       19.78 mW at flat top, 12.42 mW (62.8%) under partial load and
+       2.82 mW (14.3%) idle, within both limits. Lanes 8.39 to 4.14 to
+       0.01 mW, complex multiplier 2.61 to 1.52 to 0.00 mW, feedback 0.80
+       to 0.78 to 0.00 mW, the whole clock tree 5.33 to 3.94 to 1.77 mW
+       (section 13.3). S4 had 19.76 mW, 62.8% and 14.2%; S2 on F2 had
+       drawn 24.86 mW, 71.0% and 18.6%
    * - DR-9
      - ``presetn`` sat in the APB budget row while asynchronous, and
        ``rst_n`` had no bound, which left the reset synchronizers' pins
@@ -153,15 +154,15 @@ exists and passes.
        left the APB budget row (section 2).
      - Early sign-off run in CI, and the full run in ``func`` and
        ``scan_shift``
-     - closed: the early run passes in CI; in the complete run S4 (layout
-       of run G5 after its second ECO round) recovery and removal pass in
-       both modes at every corner. Recovery has 3.40, 5.48 and 6.61 ns in
-       ``func`` and 21.1, 24.3 and 26.1 ns in ``scan_shift``; removal
-       0.38, 0.20 and 0.13 ns in ``func`` and 0.84, 0.45 and 0.20 ns in
-       ``scan_shift`` (slow, typical, fast). The reset release register
-       of each unit replaced S2's buffer tree (S2: recovery -0.25 ns in
-       ``func``). Constrained (19 of 19) and exceptions (3 of 3) pass,
-       with both reset inputs under their 8.0 ns bound
+     - closed: the early run passes in CI; in release 1.0 (commit
+       2eb23f7, complete ``make signoff`` from a clean checkout) recovery
+       and removal pass in both modes at every corner. Recovery has 3.35,
+       5.45 and 6.60 ns in ``func`` and 21.3, 24.4 and 26.2 ns in
+       ``scan_shift``; removal 0.63, 0.35 and 0.22 ns in ``func`` and
+       0.69, 0.36 and 0.15 ns in ``scan_shift`` (slow, typical, fast).
+       The reset release register of each unit replaced S2's buffer tree
+       (S2: recovery -0.25 ns in ``func``). Constrained and exceptions
+       pass, with both reset inputs under their 8.0 ns bound
    * - DR-10
      - A path from an APB input to ``apb_prdata``, ``apb_pready`` or
        ``apb_pslverr`` would have about 1.4 ns left after both 9 ns

@@ -32,15 +32,14 @@ Layer left to the chip       TopMetal2
 Clocks                       ``clk`` 115 MHz, ``pclk`` 50 MHz, asynchronous
 Demodulation lanes           2, so the rated strobe interval R is 4 cycles
 Timing modes                 ``func`` and ``scan_shift``
-Power at flat top            19.76 mW (``make power-report`` on the layout of run S4)
+Power at flat top            19.78 mW (``make power-report`` in release 1.0)
 ===========================  =========================================================
 
-The block is not signed off. The last complete sign-off run, S4, judged
-the layout of run G5 after its second ECO round, built from the current
-RTL (lane map, reset release registers and the reset acknowledge of review
-finding DR-18 after the freeze). It met timing in both modes at every
-corner and failed only on 6 slews and 5 loads (section 9). Section 9
-also lists what the sign-off did not check.
+The block is signed off as release 1.0 (commit 2eb23f7): one ``make
+signoff`` from a clean checkout read SIGNOFF PASS, and the project's own
+checks passed on its database. The figures in these notes are that
+run's unless another run is named. Section 9 lists what the sign-off
+did not check.
 
 2. Pins
 =======
@@ -190,9 +189,9 @@ clocks must stay within it. In the ``scan_shift`` mode the tester drives
 ``clk`` and ``pclk`` from one 25 MHz shift clock, and the block is timed
 with that clock arriving at both pins at the same time, so the chip must
 deliver it to both pins without skew between them. The block's insertion
-delay, from its clock pin to the mean of its registers, is 3.13, 1.92 and
-1.24 ns for ``clk`` and 3.27, 2.05 and 1.37 ns for ``pclk`` at the slow,
-typical and fast corners (run S4). The Liberty views of that layout
+delay, from its clock pin to the mean of its registers, is 3.00, 1.85 and
+1.20 ns for ``clk`` and 3.25, 2.03 and 1.36 ns for ``pclk`` at the slow,
+typical and fast corners (release 1.0). The Liberty views of that layout
 carry the same tree.
 
 Each reset may be applied alone. Their effects are listed below, and the
@@ -330,7 +329,7 @@ the setup uncertainty, for its path between the pin and its register
 (column "Block"). Every minimum delay is 0 ns, so an input may change from
 the clock edge on and an output holds its value up to the edge. The
 sign-off keeps the port registers within 0.5 ns of that mean for ``clk``
-and 0.6 ns for ``pclk`` (run S4: 0.34 ns and 0.13 ns at the slow corner).
+and 0.6 ns for ``pclk`` (release 1.0: 0.23 ns and 0.13 ns at the slow corner).
 
 =====================================  =====  ==========  ==========  ========  ===================================
 Ports                                  Clock  Input max   Output max  Block     Block's path
@@ -381,7 +380,7 @@ Load or unload of one pattern      880 shift cycles, 35.2 us at 25 MHz
 =================================  ===========================================================
 
 No chain ends on the first stage of a synchronizer. The shift simulation
-through all eight chains passed on the final netlist of run S4's layout
+through all eight chains passed on the final netlist of release 1.0
 (chains of 880 flops and one of 879, 3,776 shift cycles).
 
 The SRAMs are not in the chains, and their BIST ports are tied inside the
@@ -396,7 +395,7 @@ of the twelve macros.
 ``make views`` builds the views below from the final database into
 ``build/llrf_core/views``, and ``make check-views`` checks them against
 the GDS, the database and the port timing of the last sign-off run. The
-last views were built from the final database of run S4's layout.
+last views were built from the final database of release 1.0.
 
 ==========  =============================================================================
 View        Content
@@ -449,18 +448,11 @@ Liberty against the layout         not judged by the sign-off. ``make check-view
                                    of the views.
 =================================  ===========================================================================
 
-The items below failed in run S4 and stand in the pending list of the
-sign-off configuration with their figures.
-
-=================================  ===========================================================================
-Check (run S4)                     Figure
-=================================  ===========================================================================
-Slew, slow corner                  6 pins over 2.507 ns (worst 3.27 ns): three table-port gates driving 340 to
-                                   410 um of wire to a repair buffer under the macros
-Capacitance, slow corner           5 pins: three hold cells in ER bank 2 at up to 359.5 fF of 300, one
-                                   register output at 622 fF of 600 and one SRAM output at 67.3 fF of 64
-Port register skew, scan_shift     1.2036 ns against 1.2 ns at 4 of 6,964 port registers (slow corner)
-=================================  ===========================================================================
+No check of release 1.0's sign-off failed, and its pending list is
+empty. Its margins: setup +0.041 ns (``func``, slow), hold +0.020 ns
+(fast, both modes), worst slew 2.398 ns of 2.507, worst load 597.1 fF of
+600, port register skew in ``scan_shift`` 0.80 ns of 1.2, and the idle
+power 14.3% of flat-top against 15%.
 
 The testbench's sweep of a core reset against a commit or table request
 cannot see faults below about 0.9 ns of clock phase, and its sweep of a

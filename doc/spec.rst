@@ -1200,34 +1200,37 @@ gating and on a clock trunk that stays small. Routed wiring added 9% to
 flat-top between a clock-tree estimate (run CT-0) and the routed netlist
 of the same design (S2).
 
-The routed netlist of run G5 after its second ECO round, with its own
-parasitics (``make power-report`` on the database of sign-off run S4),
-gives the figures of record below. Its report keeps every clock buffer
-and delay cell in one row, so each unit here carries its registers and
-logic without its clock branches, unlike the two columns above.
+The routed netlist of release 1.0 (commit 2eb23f7, ``make power-report``
+in its ``make signoff``), with its own parasitics, gives the figures of
+record below. Its report keeps every clock buffer and delay cell in one
+row, so each unit here carries its registers and logic without its clock
+branches, unlike the two columns above. Sign-off S4's database gave the
+same figures within 0.02 mW in every row.
 
 ==========================================  ======  =======  =====
-Part, run S4's database                     Flat    Partial  Idle
+Part, release 1.0                           Flat    Partial  Idle
 ==========================================  ======  =======  =====
-Clock tree, all buffers and delay cells     5.31    3.92     1.75
-Top level, port and repair buffers          0.42    0.29     0.14
+Clock tree, all buffers and delay cells     5.33    3.94     1.77
+Top level, port and repair buffers          0.42    0.30     0.14
 demod_lane, two                             8.39    4.14     0.01
 cal_vsum                                    2.61    1.52     0.00
 fb_ctrl                                     0.80    0.78     0.00
-adc_input                                   0.56    0.40     0.27
+adc_input                                   0.57    0.40     0.27
 tbl_seq and learn_eng                       0.34    0.28     0.04
 tbl_port and sram_bank                      0.69    0.53     0.07
 apb_regs, host_bridge and cfg_shadow        0.44    0.35     0.34
 Root gates and reset release registers      0.20    0.20     0.18
-Total                                       19.76   12.40    2.80
-Share of flat-top                           100%    62.8%    14.2%
+Total                                       19.78   12.42    2.82
+Share of flat-top                           100%    62.8%    14.3%
 ==========================================  ======  =======  =====
 
-Both limits are met, partial load by 2.2 points and idle by 0.8. Of the
-idle 2.80 mW, 1.72 mW are the 138 ``clk`` buffers ahead of every clock
-gate, which run in every window. A smaller idle figure needs fewer or
-smaller cells on that trunk. The SRAM share of each figure rests on the
-macro's typical-only Liberty view and is an estimate.
+Both limits are met, partial load by 2.2 points and idle by 0.7. Of the
+idle 2.82 mW, about 1.7 mW are the ``clk`` buffers ahead of every clock
+gate, which run in every window; the three clock buffers that the ECO
+sized up for slew (section 13.4) sit on that trunk. A smaller idle
+figure needs fewer or smaller cells on that trunk. The SRAM share of
+each figure rests on the macro's typical-only Liberty view and is an
+estimate.
 
 13.4 Clock tree
 ---------------
@@ -1243,6 +1246,15 @@ Sign-off allows 150 ps of clock-pin slew at the typical corner. A small
 gated tree is clustered over up to 830 um, so every register clock pin
 over 180 ps at the slow corner gets a ``sg13g2_buf_8`` beside its group
 of sinks and one more every 300 um back toward its driver.
+
+The routed ECO sizes up each clock buffer whose output slew exceeds
+300 ps at the slow corner, on sign-off's extraction. One latency-balance
+buffer (``sg13g2_buf_4``) ahead of three SRAM bank branches drove 374 fF
+of clock wire over 1 mm at 600 ps, and the read registers behind it
+arrived 1.2 ns after the mean of the scan flops in ``scan_shift`` (run
+S4); release 1.0 carries it as ``sg13g2_buf_16`` and two other delay
+cells as ``sg13g2_buf_8``, and those registers arrive 0.80 ns after the
+mean.
 
 In ``scan_shift`` one tester clock drives both trees, and every path
 between the domains is timed for hold. Delay cells at the ``pclk`` port

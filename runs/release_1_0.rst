@@ -136,3 +136,144 @@ the macro's typical-only view and is an estimate.
 The worst load, 597.1 fF of 600 at ``u_cal/op_q[3]``, has 0.5% to spare,
 and the worst slew 4.4%; both are within the bar, and neither was
 repaired further.
+
+4. Release 1.0
+==============
+
+Commit 2eb23f7 was cloned into an empty folder and built with ``make
+signoff NUM_CORES=12`` (started 01:29:51, exit status 0 after 21,577 s,
+5 hours 59.6 minutes). The clean checkout reproduced G5's databases
+through the clock tree byte for byte, and its final DEF and netlist are
+identical to trial T1's (same SHA-256). Stage times: synthesis 2
+minutes, floorplan to clock tree 12, global route 23, detailed route and
+antenna rounds 122 (beside T1's ECO rounds on the same machine), ECO
+rounds 51 and 33 with their extractions, final stage and GDS 2, the
+sign-off command 84 on 12 jobs, the own checks 24.
+
+The sign-off command::
+
+    SIGNOFF PASS llrf_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` is not applicable because a clean checkout has no locked copy
+beside it to compare with; the locked limits file is committed in
+signoff/ and is the one the run read. ``record`` wrote 24 figures to
+``runs/signoff.csv``, committed with this record.
+
+==============  ========  ===================================================
+Check           Items     Figures
+==============  ========  ===================================================
+design          14 of 14
+bench           16 of 16  12 runs pass; 32 cycles per update, 24 cycles of
+                          loop latency, learning pass 4,123 cycles
+coverage        3 of 3    lines 99.5%, branches 98.3%
+mutants         2 of 2    27 of 30 caught, 90% (3 proved equivalent);
+                          control 19 of 20, 95%
+gatesim         24 of 24
+rtl             7 of 7
+equiv           6 of 6    3 of 23,353 compare points rest on 20,000
+                          random cycles (``u_bridge.snap_data[31:29]``)
+size            2 of 2    52,933 synthesized cells, 67,273 placed
+structure       7 of 7
+crossings       13 of 13
+placement       3 of 3
+macros          7 of 7
+grid            7 of 7
+routing         6 of 6    0 router violations
+antenna         1 of 1    0 nets
+power           4 of 4    19.66 mW (the command's own workload window)
+ir              2 of 2    0.296%
+drc             3 of 3    0 markers (density not checked)
+lvs             10 of 10
+corners         12 of 12
+parasitics      3 of 3
+slack           42 of 42  setup +0.041 ns (func, slow), hold +0.020 ns
+                          (fast, both modes); recovery +3.35 ns, removal
+                          +0.146 ns at least
+clocks          13 of 13  port register skew 0.797 ns of 1.2 (scan_shift,
+                          slow); clock slew 133.0 ps of 150
+electrical      19 of 19  worst slew 2.398 ns of 2.507, worst load 597.1
+                          fF of 600, fanout 8 of 8
+sdc             23 of 23
+constrained     19 of 19
+exceptions      3 of 3
+goals           4 of 4    die area 3,542,030 um2 of 3,542,100
+==============  ========  ===================================================
+
+The mutants run leaves four survivors: 14 (the test-mode reset bypass
+of ``rst_sync``, not driven by any bench run), 16 and 23 (a Booth digit
+of negative zero, the same as zero modulo the product's width) and 100
+(a converter place flag that only gates power); the record of S3 and S4
+gives the argument for each. S3's survivor 6, the lane saturation, is
+caught by the ``dr1_phase`` check of commit 491c7d3.
+
+The project's own checks (``make own-checks`` inside ``make signoff``),
+each also run on its bad input:
+
+============================  =====================================================
+Check                         Result
+============================  =====================================================
+check-floorplan               pass; chains 880 x 7 and 879; rejects ``clk`` on the
+                              north edge
+scan-sim                      8 chains, 7,039 flops, 3,776 cycles, no mismatch;
+                              rejects swapped scan connections
+xprop-sim                     every output known after reset, ID read, commit;
+                              rejects ``diag_data[0]`` without reset
+power-report                  flat-top 19.777 mW, partial 62.8%, idle 14.3%
+                              (limits 65% and 15%); clock network 6.052 mW;
+                              rejects an idle window with swapped edges
+clock-power                   3,225 cells in 42 rows add up to the clock network;
+                              rejects rows that miss part of it
+ir-windows                    VDD 0.576%, VSS 0.659% at 1.25 x flat-top (limit 2%);
+                              rejects VDD taps on the VSS straps and tap currents
+                              that do not add up
+gated-flops                   6,930 of 7,039 (98.5%); rejects a database without
+                              clock gates
+============================  =====================================================
+
+5. Added cells by cause
+=======================
+
+``make added-cells`` (commit 381db65, a report that reads the database)
+on release 1.0's final database and, with ``DB``, on F2's:
+
+=============  ==================  ==================
+Cause          Release 1.0         F2
+=============  ==================  ==================
+setup          0                   6
+hold           2,578               1,009
+slew           1,514               1,452
+load           5,802               5,709
+ports          341                 314
+tree levels    3,054               3,140
+antenna        2,288               973
+all            15,577 of 67,285    12,603 of 63,362
+               cells (23.2%)       cells (19.9%)
+=============  ==================  ==================
+
+The repair cells (setup, hold, slew, load and ports) number 10,235
+(15.2%), against F2's 8,490 (13.4%; the record of F2 counted 8,480).
+The growth is the hold repair of the ``scan_shift`` view from the clock
+tree on (+1,569): F2 left shift-mode hold open at -1.06 ns on 801
+paths, and its own hold repair saw ``func`` only. Slew, load and port
+cells grew by 182, the test-mode port tree (27) and the ECO's driver
+buffers (13) among them. Of the load cells 5,742 are fanout repair,
+driven by the kit's Liberty fanout limit of 8 (``default_max_fanout``),
+which the electrical check holds every net to. The clock tree has 86
+cells fewer than F2's, with 329 latency-balance cells against 501. The
+antenna diodes grew by 1,315: the global route places diodes ahead of
+its last repair, so that antenna and timing repair do not undo each
+other (run record "clock power, shift-mode balance, lane map and reset
+release").
+
+6. What was not run or checked
+==============================
+
+- The release ran on one machine with its stages' thread counts pinned
+  at 12 (the README's command); T1's ECO rounds ran beside its detailed
+  route, which made that stage slower. Its final DEF and netlist are
+  identical to T1's, which started from G5's route.
+- Trial T1's partial sign-off ran only slack, electrical, clocks and
+  antenna; the release's complete run is the sign-off.
+- The sign-off's limits on SRAM timing rest on the macro's Liberty
+  views; the SRAM share of power and IR rests on its typical-only view
+  and is an estimate.

@@ -17,75 +17,70 @@ Metal5 straps over the macros and the TopMetal1 straps of the grid.
 
 ## Status
 
-The design is **not signed off** at this commit. The last complete
-sign-off run, S4 (layout of run G5 after its second ECO round, commit
-b1aaf5b, 80 minutes), read SIGNOFF FAIL with 27 checks passing: its
-electrical check found 6 slews and 5 loads over their limits at the
-slow corner, on drivers with no stronger cell, and its clocks check
-found the port registers' skew in scan shift at the slow corner at
-1.2036 ns against 1.2 ns, caused by one latency-balance buffer that
-drove 374 fF of clock wire at 600 ps of slew ahead of the SRAM bank
-branches.
+**Release 1.0 (commit 2eb23f7) is signed off: SIGNOFF PASS.** One
+`make signoff NUM_CORES=12` from a clean checkout of that commit built
+every result from synthesis to GDS and ran the sign-off command, which
+read SIGNOFF PASS for `llrf_core`, goals and die area included, and then
+the project's own checks, which all pass (run record "the third ECO fix,
+trial T1 and release 1.0"; `runs/signoff.csv`). The figures below are
+that run's unless another run is named.
 
-The ECO script of commit 2eb23f7 buffers such drivers at their outputs
-and sizes up clock buffers over 300 ps of slew. Trial T1 ran both ECO
-rounds of that script on G5's routed database, and a sign-off run of
-the four groups that S4 failed passed on it: slack 42 of 42 (setup
-+0.041 ns, hold +0.020 ns), electrical 19 of 19, clocks 13 of 13 (port
-register skew 0.797 ns), antenna. T1 is a partial run
-(SIGNOFF PARTIAL), not a sign-off. Release 1.0 is the complete `make
-signoff` of commit 2eb23f7 from a clean checkout; until its record
-lands, the figures below are S4's where no other run is named. Run
-records "the head routed, its ECO rounds and sign-off S3 and S4" and
-"the third ECO fix, trial T1 and release 1.0".
+The layout is run G5's: the clock tree, routes and antenna rounds of the
+flow after the RTL freeze, then two ECO rounds on sign-off's own
+extraction. The last two items that sign-off S4 failed had one cause
+each: drivers with no stronger cell that drove long wires (6 slews, 5
+loads), and one latency-balance buffer of the clock tree that drove
+374 fF at 600 ps ahead of three SRAM bank branches, so that their read
+registers arrived 1.2 ns after the mean in scan shift (port-register
+skew 1.2036 ns of 1.2). The ECO now buffers such drivers at their
+outputs and sizes up clock buffers over 300 ps of slew.
 
 The table gives each target with its best figure, the run and the
 commit that gave it.
 
 | Target (the specification's) | Bound | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV | >= 0 in every mode | func +0.041 ns (typical +2.22, fast +2.83); scan_shift +17.5 ns (S3: -1.78 ns on 3 scan-input paths) | S4, b1aaf5b | met |
-| Recovery and removal | >= 0 | recovery +3.40 ns, removal +0.13 ns at least, both modes, every corner (S2: -0.25 ns) | S4, b1aaf5b | met |
-| Hold, every corner | >= 0 in every mode | func +0.006 ns and scan_shift +0.006 ns at the fast corner (S2: -1.06 ns at 801 shift paths) | S4, b1aaf5b | met |
-| Slew, capacitance, fanout | Liberty's limits | 6 slews (worst 3.27 ns of 2.51) and 5 loads (worst 359.5 fF of 300) at the slow corner, on drivers with no stronger cell (S3: 159 and 54) | S4, b1aaf5b | open |
-| Clock slew | <= 150 ps at the typical corner | 130.8 ps (S2: 328 ps) | S4, b1aaf5b | met |
-| Port register skew | within the command's bound of the mean | scan_shift, slow: 1.2036 ns at 4 of 6,964 registers, bound 1.2 ns (S3: 1.194 ns, met) | S4, b1aaf5b | open |
-| Antennas | none | 0 nets (S2: 2) | S4, b1aaf5b | met |
-| LVS, DRC, routing, grid, placement, macros, parasitics, corners, structure, equivalence, crossings | sign-off | pass (DRC: no marker, density not checked) | S4, b1aaf5b | met |
-| Netlist simulations, RTL match | sign-off | gatesim 24 of 24, rtl 7 of 7 | S4, b1aaf5b | met |
-| Throughput | cycles per update + 8 x lanes <= 48 | 32 + 16 = 48 | bench `workload`, S4 | met |
-| Loop latency | <= 28 cycles | 24 cycles | bench `workload`, S4 | met |
-| Learning pass over 2,048 slots | <= 8,000 cycles | 4,123 cycles | bench `learn_full`, S4 | met |
-| Size | about 32,000 placed cells (limit 64,000, synthesis up to 1.5 times) | 52,933 synthesized (50,045 logic), 67,143 placed in S3 (2,200 of them antenna diodes) | S3, 35f0fa5 | above the plan, within the limit |
-| Die area | <= 3,542,100 um2 (the frozen outline) | 3,542,030 um2, 2,225.76 x 1,591.38 um; 58% at the end | S4, b1aaf5b | met |
-| Flops behind clock gates | >= 90% | 98.5% (6,930 of 7,039) | gated-flops on S4's database | met |
-| Pins, macro array, keep-outs, scan chains | specification sections 14 and 15 | all pass; chains of 880 x 7 and 879 | check-floorplan on S4's database | met |
-| Scan shift through every chain | every scan_out returns its pattern | 8 chains, 0 mismatches, 3,776 cycles | scan-sim on S4's database | met |
-| No unknown control output after reset | four-state simulation | every output known after reset, an ID read and a commit | xprop-sim on the head's synthesized netlist | met |
-| Partial-load power | <= 65% of flat-top | 62.8% (12.40 of 19.76 mW) | power-report on S4's database with its SPEF | met |
-| Idle power | <= 15% of flat-top | 14.2% (2.80 of 19.76 mW) | power-report on S4's database with its SPEF | met, 0.8 points of margin |
-| Static IR drop | <= 2% at 1.25 times flat-top power | VDD 0.576%, VSS 0.659% | power-report on S4's database; sign-off ir passes | met |
-| SRAM read and input hold (review finding DR-2) | >= 0 | read +0.97 / +1.02 / +1.17 ns (SP, FF, ER, slow); input hold +0.05 ns at least | sram-timing with S4's parasitics | met |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16; coverage and mutants pass (S3: 99.2% lines, 97.7% branches; 86.7% and 95%) | S4, b1aaf5b | met |
+| Setup, slow corner, 5% OCV | >= 0 in every mode | func +0.041 ns (typical +2.30, fast +2.87); scan_shift +17.48 ns | release 1.0, 2eb23f7 | met |
+| Recovery and removal | >= 0 | recovery +3.35 ns, removal +0.15 ns at least, both modes, every corner (S2: -0.25 ns) | release 1.0, 2eb23f7 | met |
+| Hold, every corner | >= 0 in every mode | func +0.020 ns and scan_shift +0.020 ns at the fast corner (S4: +0.006 ns; S2: -1.06 ns at 801 shift paths) | release 1.0, 2eb23f7 | met |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst slew 2.398 ns of 2.507, worst load 597.1 fF of 600, both at the slow corner (S4: 6 slews and 5 loads) | release 1.0, 2eb23f7 | met |
+| Clock slew | <= 150 ps at the typical corner | 133.0 ps (S2: 328 ps) | release 1.0, 2eb23f7 | met |
+| Port register skew | within the command's bound of the mean | scan_shift, slow: 0.797 ns of 1.2 (S4: 1.2036 ns); func, slow: clk 0.227 ns of 0.5, pclk 0.127 ns of 0.6 | release 1.0, 2eb23f7 | met |
+| Antennas | none | 0 nets (S2: 2) | release 1.0, 2eb23f7 | met |
+| LVS, DRC, routing, grid, placement, macros, parasitics, corners, structure, equivalence, crossings | sign-off | pass (DRC: no marker, density not checked) | release 1.0, 2eb23f7 | met |
+| Netlist simulations, RTL match | sign-off | gatesim 24 of 24, rtl 7 of 7 | release 1.0, 2eb23f7 | met |
+| Throughput | cycles per update + 8 x lanes <= 48 | 32 + 16 = 48 | bench `workload`, release 1.0 | met |
+| Loop latency | <= 28 cycles | 24 cycles | bench `workload`, release 1.0 | met |
+| Learning pass over 2,048 slots | <= 8,000 cycles | 4,123 cycles | bench `learn_full`, release 1.0 | met |
+| Size | about 32,000 placed cells (limit 64,000, synthesis up to 1.5 times) | 52,933 synthesized (50,045 logic), 67,273 placed (2,288 of them antenna diodes) | release 1.0, 2eb23f7 | above the plan, within the limit |
+| Die area | <= 3,542,100 um2 (the frozen outline) | 3,542,030 um2, 2,225.76 x 1,591.38 um; 58% at the end | release 1.0, 2eb23f7 | met |
+| Flops behind clock gates | >= 90% | 98.5% (6,930 of 7,039) | gated-flops in release 1.0 | met |
+| Pins, macro array, keep-outs, scan chains | specification sections 14 and 15 | all pass; chains of 880 x 7 and 879 | check-floorplan in release 1.0 | met |
+| Scan shift through every chain | every scan_out returns its pattern | 8 chains, 0 mismatches, 3,776 cycles | scan-sim in release 1.0 | met |
+| No unknown control output after reset | four-state simulation | every output known after reset, an ID read and a commit | xprop-sim on release 1.0's synthesized netlist | met |
+| Partial-load power | <= 65% of flat-top | 62.8% (12.42 of 19.78 mW) | power-report in release 1.0, with its SPEF | met |
+| Idle power | <= 15% of flat-top | 14.3% (2.82 of 19.78 mW) | power-report in release 1.0, with its SPEF | met, 0.7 points of margin |
+| Static IR drop | <= 2% at 1.25 times flat-top power | VDD 0.576%, VSS 0.659% | power-report in release 1.0; sign-off ir passes | met |
+| SRAM read and input hold (review finding DR-2) | >= 0 | read +0.99 / +1.02 / +1.18 ns (SP, FF, ER, slow); input hold +0.11 ns at least (ER, fast) | sram-timing on trial T1's database (the same DEF and netlist as release 1.0) with T1's sign-off parasitics | met |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16; 99.5% lines, 98.3% branches; mutants 90.0% overall, 95.0% in control | release 1.0, 2eb23f7 | met |
 
-Known weak points, each listed where it was found: S3 listed five
-mutant survivors; the lane saturation survivor is now caught by a bench
-check (not yet confirmed by a sign-off mutants run), two Booth digits
-of zero and a converter place flag change no output by the argument in
-the run record, and the test-mode reset bypass is not driven by any
-bench run; hold at the fast corner has 6 ps to spare in both modes; the bench's sweep of a
-trigger against a commit proves from the ports one pulse per trigger
-with one configuration, but not where the boundary sits against the
-copy edge; the bench's sweep of a core reset against a request cannot
-see the old DR-18 fault below about 0.9 ns of clock phase, and two core
-resets less than 200 ns apart are excluded by the specification rather
-than handled; the idle power has 0.8 points of margin, most of it taken
-by the 138 clock buffers ahead of every gate (1.72 mW). The hand-off
-views of S4's database pass `make check-views` (125 items: LEF against
-GDS, Liberty of each corner against S4's port timing, netlist and SPEF
-against the database), and `make test-check-views` rejects a LEF with
-one pin moved; what that check leaves out is printed with it and listed
-in the integration notes.
+Known weak points, each listed where it was found: release 1.0's
+mutants run leaves four survivors, all listed with their argument in
+the run records (two Booth digits of zero, a converter place flag that
+changes no output, and the test-mode reset bypass, which no bench run
+drives); S3's lane saturation survivor is caught by the bench since
+commit 491c7d3, which the release's mutants run confirms. Hold at the
+fast corner has 20 ps to spare in both modes, and the worst load 2.9 fF
+(0.5%) of its limit. The bench's sweep of a trigger against a commit
+proves from the ports one pulse per trigger with one configuration, but
+not where the boundary sits against the copy edge; the bench's sweep of
+a core reset against a request cannot see the old DR-18 fault below
+about 0.9 ns of clock phase, and two core resets less than 200 ns apart
+are excluded by the specification rather than handled. The idle power
+has 0.7 points of margin, most of it taken by the clock buffers ahead
+of every gate (about 1.7 mW). What the hand-off views' check
+(`make check-views`) leaves out is printed with it and listed in the
+integration notes.
 
 ## RTL freeze
 
@@ -146,10 +141,21 @@ timing is its sign-off timing.
 
 ## Release
 
-Release 1.0 is not made. It follows closure: one `make signoff` from a
-clean checkout of the release commit that gives SIGNOFF PASS, recorded
-in runs/ and in `runs/signoff.csv`, and then `signoff run
-signoff/llrf_core.toml --release` on it.
+Release 1.0 is commit 2eb23f7. One `make signoff NUM_CORES=12` from a
+clean checkout of that commit, with an empty build folder, read SIGNOFF
+PASS for `llrf_core` with 28 checks passing (lock, frozen, rebuilt,
+levels, faults and record not applicable: the clean checkout has no
+locked copy beside it, nothing is frozen or rebuilt, the block has no
+hardened sub-block, no fault is listed, and the figures were written to
+`runs/signoff.csv`), and every own check passed. Signed off: the RTL,
+constraints, layout and GDS that this run built from that commit, at
+115 MHz in `func` and 25 MHz in `scan_shift` at the slow, typical and
+fast corners. Not signed off: anything the sign-off command does not
+check (metal density and fill, SRAM internals, dynamic IR drop; the
+integration notes, section 9), and the hand-off views, which `make
+views` builds and the project's own `make check-views` checks. The
+run of `signoff run signoff/llrf_core.toml --release` on the same build
+had not finished at this commit.
 
 ## Layout
 
