@@ -54,8 +54,8 @@ exists and passes.
        at the slow corner, and hold on the SRAM input pins at every corner,
        in runs/
      - closed: on the final layout of release 1.0 (commit 2eb23f7;
-       ``make sram-timing`` with the parasitics of trial T1, whose
-       database has the same DEF and netlist) the worst read from the
+       ``make sram-timing`` with the parasitics of its sign-off run) the
+       worst read from the
        macros has +0.99 ns of setup in SP, +1.02 ns in FF and +1.18 ns in
        ER at the slow corner; hold at the macro inputs is +0.54, +0.51
        and +0.36 ns at the slow corner and +0.20, +0.19 and +0.11 ns at
@@ -283,11 +283,11 @@ states what the RTL does.
        ``power_windows`` in the pending list
      - closed: section 13.3 rewritten from S2's and G2's per-unit figures,
        with the clock tree of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` cells
-       as the second measure. The routed netlist of run G5 after its
-       second ECO round (``make power-report`` on the database of
-       sign-off run S4) draws 19.76 mW at flat top, 12.40 mW (62.8%)
-       under partial load and 2.80 mW (14.2%) idle. In partial load
-       lane 1 draws 0.03 mW against lane 0's 4.11 mW
+       as the second measure. The routed netlist of release 1.0
+       (``make power-report`` in its ``make signoff``) draws 19.78 mW
+       at flat top, 12.42 mW (62.8%) under partial load and 2.82 mW
+       (14.3%) idle. In partial load lane 1 draws 0.03 mW against lane
+       0's 4.11 mW
    * - DR-18
      - A commit or table request meets a short core reset (``rst_n`` low
        for about one ``clk`` period) and its outcome was not stated. In the

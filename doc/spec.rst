@@ -1568,26 +1568,29 @@ length, drops about 1.5 mV. Between the tapped straps the current runs east
 and west in the Metal1 rails, about 112 of each net in parallel in the
 band, each fed from a TopMetal1 strap of its net every 37.8 um.
 
-The last measured figures are listed below. Run S2 judged the routed
-netlist of run F2, whose RTL is the frozen one. The flat-top power of the
-present design was last estimated on the clock-tree netlist of run G2 with
-placement parasitics, and its drop was not computed. At that power each
-rail would carry about 14 mA.
+The figures of record come from release 1.0 (commit 2eb23f7), whose
+routed netlist draws 19.78 mW at flat top; run S2 judged the routed
+netlist of run F2, whose RTL is the frozen one. Sign-off's ``ir`` takes
+its own workload window; ``ir-windows`` (``make power-report``) takes
+the bench's flat-top window.
 
 =====================================  ================  ================  ===============
 Figure                                 VDD               VSS               Power
 =====================================  ================  ================  ===============
-Sign-off ``ir``, run S2                0.36% (4.31 mV)   0.36% (4.36 mV)   flat top,
-                                                                           24.76 mW
-``ir-windows`` at flat top, run S2     0.529% (6.35 mV)  0.523% (6.28 mV)  24.86 mW
+Sign-off ``ir``, release 1.0           0.280% (3.35 mV)  0.296% (3.55 mV)  19.66 mW
+``ir-windows`` at flat top,            0.461% (5.53 mV)  0.528% (6.33 mV)  19.78 mW
+release 1.0
+``ir-windows`` at 1.25 times flat      0.576% (6.91 mV)  0.659% (7.91 mV)  1.25 x 19.78 mW
+top, release 1.0
+Sign-off ``ir``, run S2                0.36% (4.31 mV)   0.36% (4.36 mV)   24.76 mW
 ``ir-windows`` at 1.25 times flat      0.661% (7.94 mV)  0.654% (7.85 mV)  1.25 x 24.86 mW
 top, run S2
-Flat-top power, run G2                 not computed      not computed      16.87 mW
 =====================================  ================  ================  ===============
 
-The present design has not been routed, so no drop of it has been
-measured. The routed netlist of the closing run gives the figure of record,
-in runs/.
+Both rails stay within the bar of 2% at 1.25 times flat top with more
+than a factor of three to spare. The drop is static with ideal supplies
+at the twelve taps; dynamic drop is not analysed (integration notes,
+section 9).
 
 17. Hierarchy
 =============

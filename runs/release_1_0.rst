@@ -277,3 +277,22 @@ release").
 - The sign-off's limits on SRAM timing rest on the macro's Liberty
   views; the SRAM share of power and IR rests on its typical-only view
   and is an estimate.
+
+7. Reports and views of the release database
+============================================
+
+Built in the release's checkout after its run, from its final database
+and its sign-off output (``make sram-timing views check-views
+test-check-views NUM_CORES=2``; ``make added-cells`` and ``make
+readme-image`` with ``DB`` set to that database):
+
+- ``sram-timing``: worst read +0.99, +1.02 and +1.18 ns (SP, FF, ER) at
+  the slow corner; worst hold at the macro inputs +0.54, +0.51, +0.36 ns
+  at the slow corner and +0.20, +0.19, +0.11 ns at the fast one.
+- ``check-views``: CHECK PASS, 125 items (provenance of the database and
+  GDS, netlist ports, nets and instances, LEF outline and every pin
+  against the GDS, Liberty of each corner against the run's port
+  timing, SPEF of each corner). ``test-check-views`` rejects a LEF with
+  ``adc_data[5]`` moved.
+- ``added-cells``: section 5.
+- The README picture, from the release's final database.

@@ -11,7 +11,7 @@ programs the block over APB on its own clock.
 
 ![llrf_core layout: twelve SRAMs in three rows against the north edge, the units in their regions below them, TopMetal1 straps across the die](doc/images/llrf_core_layout.png)
 
-The picture is drawn from the final database of run G5 by `make
+The picture is drawn from the final database of release 1.0 by `make
 readme-image`: the SRAM banks, the standard cells coloured by unit, the
 Metal5 straps over the macros and the TopMetal1 straps of the grid.
 
@@ -61,7 +61,7 @@ commit that gave it.
 | Partial-load power | <= 65% of flat-top | 62.8% (12.42 of 19.78 mW) | power-report in release 1.0, with its SPEF | met |
 | Idle power | <= 15% of flat-top | 14.3% (2.82 of 19.78 mW) | power-report in release 1.0, with its SPEF | met, 0.7 points of margin |
 | Static IR drop | <= 2% at 1.25 times flat-top power | VDD 0.576%, VSS 0.659% | power-report in release 1.0; sign-off ir passes | met |
-| SRAM read and input hold (review finding DR-2) | >= 0 | read +0.99 / +1.02 / +1.18 ns (SP, FF, ER, slow); input hold +0.11 ns at least (ER, fast) | sram-timing on trial T1's database (the same DEF and netlist as release 1.0) with T1's sign-off parasitics | met |
+| SRAM read and input hold (review finding DR-2) | >= 0 | read +0.99 / +1.02 / +1.18 ns (SP, FF, ER, slow); input hold +0.11 ns at least (ER, fast) | sram-timing on release 1.0's database with its sign-off parasitics | met |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16; 99.5% lines, 98.3% branches; mutants 90.0% overall, 95.0% in control | release 1.0, 2eb23f7 | met |
 
 Known weak points, each listed where it was found: release 1.0's
@@ -153,7 +153,11 @@ constraints, layout and GDS that this run built from that commit, at
 fast corners. Not signed off: anything the sign-off command does not
 check (metal density and fill, SRAM internals, dynamic IR drop; the
 integration notes, section 9), and the hand-off views, which `make
-views` builds and the project's own `make check-views` checks. The
+views` builds and the project's own `make check-views` checks (on
+release 1.0's views: 125 items pass, LEF against GDS, Liberty of each
+corner against the release run's port timing, netlist and SPEF against
+the database; `make test-check-views` rejects a LEF with one pin
+moved). The
 run of `signoff run signoff/llrf_core.toml --release` on the same build
 had not finished at this commit.
 
