@@ -131,10 +131,10 @@ placed database, and the floorplan and scan check with its bad input.
 | `make ci` | the checks above, as CI runs them |
 
 A stage reruns only when the content of its inputs changes. From a
-clean checkout, `make signoff NUM_CORES=12` takes about six hours on
-this machine: synthesis to global route about 1.5 hours, detailed route
-about 1.8, the two ECO rounds about 1.7, and the sign-off command about
-1.1. The hand-off views are not committed; `make views` builds them from
+clean checkout, `make signoff NUM_CORES=12` took 6.0 hours on this
+machine for release 1.0: synthesis to global route 0.6 hours, detailed
+route and antenna rounds 2.0, the two ECO rounds with their extractions
+1.5, the sign-off command 1.4 and the own checks 0.4. The hand-off views are not committed; `make views` builds them from
 the final database. Flat timing
 across a hierarchy does not apply: the block is one level, and its flat
 timing is its sign-off timing.
