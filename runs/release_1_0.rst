@@ -296,3 +296,17 @@ readme-image`` with ``DB`` set to that database):
   ``adc_data[5]`` moved.
 - ``added-cells``: section 5.
 - The README picture, from the release's final database.
+
+8. The release bars
+===================
+
+``signoff run signoff/llrf_core.toml --release -j 11 --out <own folder>``
+on the release's checkout and build, after its ``make signoff`` (started
+07:06, 60 minutes)::
+
+    SIGNOFF PASS llrf_core: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check passed with the figures of section 4. ``record`` compared
+the 26 figures of ``runs/signoff.csv`` that the release run wrote with
+the run's own and passed. ``lock`` is not applicable for the reason in
+section 4.

@@ -45,3 +45,4 @@ T1-eco1,2eb23f7 (route of G5),2,ECO round 1 by the new script on sign-off's para
 T1-eco2,2eb23f7,2,ECO round 2 on sign-off's parasitics of T1-eco1,52993,,58,0.049,,-0.014,,0,,before repair: 0 slews and 1 load (rdata[5] at 610 of 600 fF); 5 repair buffers; 8 registers to sdfrbpq_2; 1 driver buffered; delaybuf_143_clk buf_8 to buf_16 (307 ps); 2 hold cells; 65 nets rerouted; antenna rounds 4 then 0; 47 min on 12 threads
 T1,2eb23f7 (database of T1-eco2),2,sign-off --only slack electrical clocks antenna,,,58,0.041,,0.020,,0,,SIGNOFF PARTIAL with the 4 groups passing: setup +0.041 ns (func slow); hold +0.020 ns (fast; both modes); 0 slews (worst 2.398 of 2.507 ns) and 0 loads (worst 597.1 of 600 fF); port register skew in scan shift 0.797 ns of 1.2 (S4: 1.2036); clock slew 133 ps; antennas 0; 7 min 18 s on 4 threads
 R1.0,2eb23f7 (clean checkout),2,make signoff NUM_CORES=12 from a clean checkout: synthesis to GDS then sign-off and own checks,52933,67273,58,0.041,,0.020,0,0,3542030,release 1.0: SIGNOFF PASS with 28 checks passing (lock frozen rebuilt levels faults record not applicable); every own check passes; route 122 min (DRT beside trial T1); ECO rounds 51 and 33 min; sign-off command 84 min on 12 jobs; own checks 24 min; 5 h 59.6 min in all; DEF and netlist identical to T1's
+R1.0-release,2eb23f7 (build of R1.0),2,signoff run --release on the release build,52933,67273,58,0.041,,0.020,0,0,3542030,SIGNOFF PASS with 29 checks passing under the release bars (record compares 26 figures with runs/signoff.csv and passes; lock frozen rebuilt levels faults not applicable); 60 min on 11 jobs

@@ -17,7 +17,8 @@ Metal5 straps over the macros and the TopMetal1 straps of the grid.
 
 ## Status
 
-**Release 1.0 (commit 2eb23f7) is signed off: SIGNOFF PASS.** One
+**Release 1.0 (commit 2eb23f7, tag `release-1.0`) is signed off:
+SIGNOFF PASS, and SIGNOFF PASS under `--release`.** One
 `make signoff NUM_CORES=12` from a clean checkout of that commit built
 every result from synthesis to GDS and ran the sign-off command, which
 read SIGNOFF PASS for `llrf_core`, goals and die area included, and then
@@ -158,8 +159,11 @@ release 1.0's views: 125 items pass, LEF against GDS, Liberty of each
 corner against the release run's port timing, netlist and SPEF against
 the database; `make test-check-views` rejects a LEF with one pin
 moved). The
-run of `signoff run signoff/llrf_core.toml --release` on the same build
-had not finished at this commit.
+run of `signoff run signoff/llrf_core.toml --release -j 11` on the same
+build, with its own output folder, read SIGNOFF PASS with 29 checks
+passing (the release bars; `record` compared the run's 26 figures with
+`runs/signoff.csv` and passed; lock, frozen, rebuilt, levels and faults
+not applicable), in 60 minutes.
 
 ## Layout
 
