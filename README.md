@@ -24,7 +24,11 @@ every result from synthesis to GDS and ran the sign-off command, which
 read SIGNOFF PASS for `llrf_core`, goals and die area included, and then
 the project's own checks, which all pass (run record "the third ECO fix,
 trial T1 and release 1.0"; `runs/signoff.csv`). The figures below are
-that run's unless another run is named.
+that run's unless another run is named. Later commits change only
+documents, run records and a report target that reads the final
+database (`make added-cells`); no input of a flow stage or of the
+sign-off configuration differs from 2eb23f7, so `make signoff` at the
+head rebuilds the same layout (not rerun at the head).
 
 The layout is run G5's: the clock tree, routes and antenna rounds of the
 flow after the RTL freeze, then two ECO rounds on sign-off's own
