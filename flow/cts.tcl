@@ -185,6 +185,12 @@ foreach run $chains {
 puts "Delay chains: [llength $chains], $chain_cells cells fewer"
 
 # ------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------
+
+source $flow_dir/port_skew.tcl
+
+# ------------------------------------------------------------------
 # pclk insertion delay
 # ------------------------------------------------------------------
 
@@ -287,8 +293,9 @@ foreach corner {slow fast} {
 global_connect
 detailed_placement
 
-source $flow_dir/hold_view.tcl
 estimate_parasitics -placement
+read_port_budgets
+source $flow_dir/hold_view.tcl
 
 report_clock_skew -setup
 report_clock_skew -hold

@@ -46,8 +46,9 @@ if {!$resume} {
 # from met to -1.43 ns (run G5). One more repair on the routes as they
 # stand comes first; the antenna rounds after routing take any net that
 # it changes.
-source $flow_dir/hold_view.tcl
 estimate_parasitics -global_routing
+read_port_budgets
+source $flow_dir/hold_view.tcl
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental

@@ -26,23 +26,6 @@ if {[info exists ::env(ECO_VIEW)]} {
 if {$eco_view ni {shift func}} {
   error "ECO_VIEW is shift or func, not $eco_view"
 }
-set ::hold_view_shift [expr {$eco_view eq "shift"}]
-source $flow_dir/hold_view.tcl
-
-# Sign-off times scan data inputs for setup in func too: scan_in into
-# the pclk chain's head is bounded by the 8 ns crossing, and it missed
-# by 1.78 ns behind four hold cells (run S3). The ECO takes back the
-# cut that the earlier stages make.
-unset_path_exceptions -setup -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == SCD"]
-
-# In scan shift the APB inputs count from the shift clock's mean
-# arrival, which the clk registers set, and not from pclk: apb_paddr[2]
-# missed hold by 8 ps there (run S3)
-if {$eco_view eq "shift"} {
-  set_input_delay -min 0.0 -add_delay {*}[at_mean_arrival clk] \
-    [get_ports {apb_paddr[*] apb_pwdata[*] apb_psel apb_penable apb_pwrite}]
-}
-puts "ECO: view $eco_view"
 
 # ------------------------------------------------------------------
 # Extracted parasitics
@@ -62,6 +45,27 @@ foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   }
   read_spef -corner $corner $spef_file
 }
+
+# Port budgets from the mean arrival on these parasitics
+read_port_budgets
+
+set ::hold_view_shift [expr {$eco_view eq "shift"}]
+source $flow_dir/hold_view.tcl
+
+# Sign-off times scan data inputs for setup in func too: scan_in into
+# the pclk chain's head is bounded by the 8 ns crossing, and it missed
+# by 1.78 ns behind four hold cells (run S3). The ECO takes back the
+# cut that the earlier stages make.
+unset_path_exceptions -setup -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == SCD"]
+
+# In scan shift the APB inputs count from the shift clock's mean
+# arrival, which the clk registers set, and not from pclk: apb_paddr[2]
+# missed hold by 8 ps there (run S3)
+if {$eco_view eq "shift"} {
+  set_input_delay -min 0.0 -add_delay {*}[at_mean_arrival clk] \
+    [get_ports {apb_paddr[*] apb_pwdata[*] apb_psel apb_penable apb_pwrite}]
+}
+puts "ECO: view $eco_view"
 
 report_tns
 report_wns

@@ -38,6 +38,7 @@ write_spef $build_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+read_port_budgets
 
 # ------------------------------------------------------------------
 # Reports

@@ -5,6 +5,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb
+# No parasitics are estimated ahead of the antenna repair (below), so
+# the port budgets here count from the mean arrival without wires
+read_port_budgets
 source $flow_dir/hold_view.tcl
 
 # ------------------------------------------------------------------

@@ -17,6 +17,13 @@ read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $sram_dir/lib/$plan(sram)_typ_1p20V_25C.lib
 read_db $database
 
+# Port budgets count from the register nearest the mean clock arrival,
+# chosen when the SDC is read: first with ideal budgets for the loads,
+# then again on the typical parasitics, which carry the port loads the
+# first read set
+set ::clock_tree_built 0
+source $flow_dir/../constraints/$mode.sdc
+read_spef $views/llrf_core_typ_1p20V_25C.spef
 set ::clock_tree_built 1
 source $flow_dir/../constraints/$mode.sdc
 write_sdc -no_timestamp $views/llrf_core_$mode.sdc

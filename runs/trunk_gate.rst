@@ -399,3 +399,60 @@ func, so hold repair cannot add delay to it; the chain head has to move
 nearer its pin. The port-register skew of the clocks check was not
 rerun. The next complete run is release 1.1's ``make signoff`` from a
 clean clone.
+
+11. Port-register skew and the flow's port budgets, after T9
+=============================================================
+
+Sign-off's ``clocks`` check holds every register on a port path within
+0.5 ns of the mean latency of all ``clk`` registers. A script with the
+project's reading of that rule (the registers that ``adc_data``,
+``adc_valid``, ``trig_pulse`` and ``scan_in`` reach through logic, and
+those that reach ``dac_*``, ``diag_*`` and ``scan_out``; latency midway
+between early and late, as the SDC helper takes it) gave 0.679 ns from
+a mean of 4.179 ns on T8's final database with sign-off's slow
+extraction, the figure the check reported. The 112 registers behind the
+ADC root gate sat at 4.61 to 4.86 ns: the tree builder had hung the ADC
+gate and the release gate, both shallow, at the end of one chain of six
+balancing buffers on the trunk, and the release branch set the chain's
+length. The DAC and diagnostic registers sat at 4.10 to 4.22 ns.
+
+``flow/port_skew.tcl`` (sourced by ``cts.tcl`` after the delay chains
+are rebuilt) groups the port registers by the root gate that clocks
+them and moves a group's gate up its own clock path, tap by tap, when
+the group of eight or more registers sits over 0.15 ns above the mean,
+keeping the tap that brings the farthest port register nearest the
+mean. On T8's tree database (clock-tree stage of the head, 8 threads)::
+
+    Port registers: 237, farthest 0.718 ns from the mean latency 3.972 ns at the slow corner
+    Port registers behind u_adc_gate/u_cell: 112, mean 4.621 ns
+      tap delaynet_263_clk: farthest port register 0.440 ns from the mean 3.968 ns
+      tap delaynet_262_clk: farthest port register 0.349 ns from the mean 3.963 ns
+      tap delaynet_264_clk: farthest port register 0.346 ns from the mean 3.966 ns
+    Port registers: farthest 0.349 ns from the mean latency 3.963 ns at the slow corner, u_seq/trig_q
+    Port registers: farthest 0.149 ns from the mean latency 1.763 ns at the fast corner, u_seq/trig_q
+
+The clock-tree estimate and sign-off agreed on T8 (0.70 against 0.68
+ns before the move), so the move is judged at this stage. The stage
+then added 1,667 hold cells (T8: 1,808) and closed at setup +0.81 ns
+and hold -0.02 ns on its estimate (T8: +0.47 and -0.02).
+
+The scan-input hold path of T9 had another cause. The SDC picks the
+reference pin of every port budget, the register nearest the mean
+latency, when it is read, and OpenSTA cannot replace an input delay
+that has one. Each stage read the SDC on the bare database, before any
+parasitics; on the routed database the ECO's choice was a lane reset
+release register that sits 0.8 ns after the mean at the slow corner
+once extracted. The ECO thus read ``scan_in[7]`` into the head of chain
+7 at -0.575 ns of setup, against sign-off's +0.457, and at +0.113 ns of
+hold, against sign-off's -0.0002, and downsized the hold cell there.
+A stage after the tree now loads the SDC with plain budgets and
+propagated clocks and reads it again once its parasitics are in
+(``read_port_budgets`` in ``flow/setup.tcl``): after the placement
+estimate at the clock tree, after the global-route estimate before the
+detailed route, after sign-off's extraction in the ECO and after the
+final extraction in the final stage's reports. Global route reads it
+without parasitics as before, since no estimate may come ahead of its
+antenna repair. The resolved SDC of the hand-off views is read on the
+typical extraction. On T9's first ECO database the ECO's view now
+reads that path at +0.126 ns of hold behind the delay cell it had
+there, and the worst setup at -0.10 ns in place of -0.58 ns.

@@ -52,23 +52,25 @@ which recovers power and setup margin without changing the function
   (specification 13.3).
 
 The figures of this work come from trials at the clock tree, at global
-route and, for T8 (commit a520e9f, the head's design and flow), to GDS
-with the sign-off command and the project's own checks (run record
-"clock trunk gate, scan chain order and delay chains"). T8's sign-off
-(SIGNOFF FAIL, 26 checks passing) fails on scan-shift removal and hold,
-on port-register skew at the slow corner (0.679 ns of 0.5, the ADC
-sample registers) and on one unlisted crossing, which the entry added
-since then clears; `record` also fails, because T8 was compared with
-release 1.0's `runs/signoff.csv`. Each open item stands in
-`signoff/pending` with its figure and cause. The head differs from T8's
-commit a520e9f in the flow's hold view (scan-shift removal at the reset
-synchronizers), the ECO's hold margin and one crossing entry; T9 ran the
-first two on T8's route, and `signoff --only crossings` the third on
-T8's build. Still open before release 1.1: the port-register skew at the
-slow corner and the scan-input hold path, and then the release run
-itself (`make signoff` from a clean clone beside the locked files, and
-`--release` on its build). The table of the release 1.1 targets gives the best figure
-so far.
+route and, for T8 (commit a520e9f), to GDS with the sign-off command and
+the project's own checks (run record "clock trunk gate, scan chain order
+and delay chains"). T8's sign-off (SIGNOFF FAIL, 26 checks passing)
+failed on scan-shift removal and hold, on port-register skew at the slow
+corner (0.679 ns of 0.5, the ADC sample registers) and on one unlisted
+crossing; `record` also failed, because T8 was compared with release
+1.0's `runs/signoff.csv`. Each open item stands in `signoff/pending`
+with its figure and cause. Since T8 the flow has changed in four places,
+each judged on T8's databases (same run record, sections 10 and 11):
+the hold view checks scan-shift removal at the reset synchronizers
+(T9), the ECO repairs hold with a margin of 0.04 ns, the clock-tree
+stage moves the ADC root gate up its balancing chain (port-register
+skew 0.718 to 0.349 ns on the clock-tree estimate), and every stage
+after the tree picks the reference pins of the port budgets on its
+parasitics instead of the bare database (the cause of the scan-input
+hold path). Still open before release 1.1: the release run itself
+(`make signoff` from a clean clone beside the locked files, and
+`--release` on its build). The table of the release 1.1 targets gives
+the best figure so far.
 
 | Release 1.1 target | Release 1.0 | Best so far | Run | State |
 |---|---|---|---|---|
