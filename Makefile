@@ -66,7 +66,7 @@ $(BUILD)/4_1_tree.stamp: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$(BUILD)/3_place.odb flow/clock_tree.tcl $(COMMON))
 
 $(BUILD)/4_cts.stamp: $(BUILD)/4_1_tree.odb FORCE
-	$(call stamp,$(BUILD)/4_1_tree.odb flow/cts.tcl flow/clock_report.tcl flow/cell_report.tcl flow/hold_view.tcl $(COMMON))
+	$(call stamp,$(BUILD)/4_1_tree.odb flow/cts.tcl flow/port_skew.tcl flow/clock_report.tcl flow/cell_report.tcl flow/hold_view.tcl $(COMMON))
 
 $(BUILD)/5_1_grt.stamp: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$(BUILD)/4_cts.odb flow/global_route.tcl flow/cell_report.tcl flow/hold_view.tcl $(COMMON))
