@@ -486,11 +486,13 @@ states what the RTL does.
      - Power at the clock tree (runs T2 to T4, run record "clock trunk
        gate, scan chain order and delay chains"), power-report and the
        clocks check of a routed sign-off run
-     - closed for power: power-report of T8's final database gives idle
-       9.2% and partial load 62.3%. The clocks check of sign-off run T8
-       fails port-register skew at the slow corner (0.679 ns of 0.5), on
-       the gated ADC sample registers, not the free-running ones; that item
-       is open in signoff/pending
+     - closed: power-report of release 1.1 (run R1.1-own) gives idle
+       8.9% and partial load 62.3%. The clocks check of sign-off run T8
+       failed port-register skew at the slow corner (0.679 ns of 0.5), on
+       the gated ADC sample registers, not the free-running ones; the
+       clock-tree stage now moves the ADC root gate up the trunk's
+       balancing chain, and release 1.1's sign-off (R1.1-record) passes
+       at 0.385 ns of 0.5 (run record "release 1.1")
    * - DR-26
      - Section 13.2 still listed the 24 release registers as ungated
        after they moved behind the trunk gate.

@@ -32,13 +32,16 @@ Layer left to the chip       TopMetal2
 Clocks                       ``clk`` 115 MHz, ``pclk`` 50 MHz, asynchronous
 Demodulation lanes           2, so the rated strobe interval R is 4 cycles
 Timing modes                 ``func`` and ``scan_shift``
-Power at flat top            19.78 mW (``make power-report`` in release 1.0)
+Power at flat top            17.59 mW (``make power-report`` in release 1.1)
 ===========================  =========================================================
 
-The block is signed off as release 1.0 (commit 2eb23f7): one ``make
-signoff`` from a clean checkout read SIGNOFF PASS, and the project's own
-checks passed on its database. The figures in these notes are that
-run's unless another run is named. Section 9 lists what the sign-off
+The block is signed off as release 1.1 (tag ``release-1.1``; its design,
+constraints and flow are those of commit 2944c95): a clean clone was
+built with ``make signoff``, the sign-off command read SIGNOFF PASS on
+that build and SIGNOFF PASS under the release bars, and the project's
+own checks passed on its database (run record "release 1.1"). The
+figures in these notes are that release's unless another run is named.
+Release 1.0 (commit 2eb23f7) remains signed off. Section 9 lists what the sign-off
 did not check.
 
 2. Pins
@@ -153,12 +156,16 @@ Project's ``ir-windows``, scaled to 1.25    0.661%       0.654%       1.25 times
 times flat-top power                        (7.9 mV)     (7.8 mV)     flat top
 ==========================================  ===========  ===========  ============
 
+Release 1.1 on the same grid and taps: sign-off ``ir`` 0.321% for VDD
+and 0.293% for VSS at flat top (17.43 mW on the command's window), and
+the project's ``ir-windows`` 0.599% for VDD and 0.478% for VSS (7.19 and
+5.74 mV) at 1.25 times flat-top power (17.59 mW at flat top).
+
 The allowance has not been divided between the block and the chip. By the
-larger figure, 1.34% (16.1 mV) at 1.25 times flat-top power remains for the
-chip's straps and taps. The flat-top current of S2's
-layout is about 21 mA a rail, or 26 mA at 1.25 times flat-top power. The
-current RTL and clock tree draw less (16.87 mW at the clock tree of run
-G2, with placement parasitics).
+larger figure of S2's layout, 1.34% (16.1 mV) at 1.25 times flat-top
+power remains for the chip's straps and taps; by release 1.1's, 1.40%
+(16.8 mV). The flat-top current of release 1.1 is about 14.7 mA a rail,
+or 18.3 mA at 1.25 times flat-top power (S2's layout: 21 and 26 mA).
 
 4. Clocks and resets
 ====================
@@ -189,10 +196,13 @@ clocks must stay within it. In the ``scan_shift`` mode the tester drives
 ``clk`` and ``pclk`` from one 25 MHz shift clock, and the block is timed
 with that clock arriving at both pins at the same time, so the chip must
 deliver it to both pins without skew between them. The block's insertion
-delay, from its clock pin to the mean of its registers, is 3.00, 1.85 and
-1.20 ns for ``clk`` and 3.25, 2.03 and 1.36 ns for ``pclk`` at the slow,
-typical and fast corners (release 1.0). The Liberty views of that layout
-carry the same tree.
+delay, from its clock pin to the mean of its registers, is 4.20, 2.58 and
+1.67 ns for ``clk`` and 4.47, 2.79 and 1.87 ns for ``pclk`` at the slow,
+typical and fast corners (release 1.1, the sign-off's mean clock arrival;
+release 1.0: 3.00, 1.85 and 1.20 ns for ``clk``). The ``clk`` tree of
+release 1.1 passes the trunk gate and a root gate before most registers,
+which added about 1.2 ns at the slow corner. The Liberty views of that
+layout carry the same tree.
 
 Each reset may be applied alone. Their effects are listed below, and the
 interface gives the outcome of each access (*llrf_core interface*,
@@ -333,7 +343,8 @@ the setup uncertainty, for its path between the pin and its register
 (column "Block"). Every minimum delay is 0 ns, so an input may change from
 the clock edge on and an output holds its value up to the edge. The
 sign-off keeps the port registers within 0.5 ns of that mean for ``clk``
-and 0.6 ns for ``pclk`` (release 1.0: 0.23 ns and 0.13 ns at the slow corner).
+and 0.6 ns for ``pclk`` (release 1.1: 0.39 ns and 0.17 ns at the slow corner;
+release 1.0: 0.23 ns and 0.13 ns).
 
 =====================================  =====  ==========  ==========  ========  ===================================
 Ports                                  Clock  Input max   Output max  Block     Block's path
@@ -378,18 +389,18 @@ values that only a core reset makes equal again. The chains of the
 current placed design are listed below.
 
 =================================  ===========================================================
-Item                               Value (placed database of run G5)
+Item                               Value (release 1.1)
 =================================  ===========================================================
-Scan flops                         7,039
-Chains                             8, seven of 880 flops and one of 879
+Scan flops                         7,040
+Chains                             8 of 880 flops
 Lockup latches                     1 (``sg13g2_dllrq_1``), where chain 6 passes from the ``clk``
                                    flops to the ``pclk`` flops. Chain 7 holds ``pclk`` flops only.
 Load or unload of one pattern      880 shift cycles, 35.2 us at 25 MHz
 =================================  ===========================================================
 
 No chain ends on the first stage of a synchronizer. The shift simulation
-through all eight chains passed on the final netlist of release 1.0
-(chains of 880 flops and one of 879, 3,776 shift cycles).
+through all eight chains passed on the final netlist of release 1.1
+(chains of 880 flops, 3,776 shift cycles).
 
 The SRAMs are not in the chains, and their BIST ports are tied inside the
 block and are not pins. Each macro has ``A_BIST_EN`` and the other BIST
@@ -403,7 +414,9 @@ of the twelve macros.
 ``make views`` builds the views below from the final database into
 ``build/llrf_core/views``, and ``make check-views`` checks them against
 the GDS, the database and the port timing of the last sign-off run. The
-last views were built from the final database of release 1.0.
+last views were built from the final database of release 1.1, and
+``make check-views`` passed on them against the port timing of the
+release's sign-off run.
 
 ==========  =============================================================================
 View        Content
@@ -456,11 +469,12 @@ Liberty against the layout         not judged by the sign-off. ``make check-view
                                    of the views.
 =================================  ===========================================================================
 
-No check of release 1.0's sign-off failed, and its pending list is
-empty. Its margins: setup +0.041 ns (``func``, slow), hold +0.020 ns
-(fast, both modes), worst slew 2.398 ns of 2.507, worst load 597.1 fF of
-600, port register skew in ``scan_shift`` 0.80 ns of 1.2, and the idle
-power 14.3% of flat-top against 15%.
+No check of release 1.1's sign-off failed, and its pending list is
+empty. Its margins: setup +0.263 ns (``func``, slow), hold +0.033 ns
+(``func``) and +0.053 ns (``scan_shift``) at the fast corner, worst slew
+2.304 ns of 2.507, worst load 63.81 fF of 64 at an SRAM data output, port
+register skew in ``scan_shift`` 1.05 ns of 1.2, and the idle power 8.9%
+of flat-top against 15%.
 
 The testbench's sweep of a core reset against a commit or table request
 cannot see faults below about 0.9 ns of clock phase, and its sweep of a

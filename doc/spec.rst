@@ -1393,6 +1393,18 @@ behind it is within 50 ps of the builder's. A delay cell gives about
 0.6 ns at the slow corner for a fraction of the switched capacitance of
 the buffers it replaces.
 
+The builder also balances the root gates along shared chains of delay
+buffers on the trunk, and hangs the shallowest gated subtrees at their
+ends. The registers on port paths must stay within 0.5 ns of the mean
+register latency at every corner (the port budgets count from that
+mean). Where the port registers behind one root gate, eight or more,
+sit over 0.15 ns above the mean on average, the clock-tree stage moves
+that gate's clock input up its own chain to the tap that brings the
+farthest port register nearest the mean; the ADC root gate, which
+shared the release gate's chain, moves two buffers up (release 1.1:
+0.385 ns of 0.5 at the slow corner, against 0.679 ns without the
+move).
+
 Sign-off allows 150 ps of clock-pin slew at the typical corner. A small
 gated tree is clustered over up to 830 um, so every register clock pin
 over 180 ps at the slow corner gets a ``sg13g2_buf_8`` beside its group

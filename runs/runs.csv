@@ -57,3 +57,7 @@ T8,a520e9f,2,global route,,,57,0.49,0.00,-0.22,0,,3542030,clock tree setup +0.47
 T8-final,a520e9f,2,GDS after two ECO rounds (make gds NUM_CORES=12),,65077,,0.466,,0.028,0,0,3542030,68 min from synthesis to GDS; first detailed route 104 antenna nets then 6 then 0; ECO rounds -0.367 to +0.180 ns and -0.575 to +0.001 ns (scan_in[7] path) on sign-off's extraction; 664 diodes and 13420 added cells of 65077; power-report flat-top 17.63 mW partial 62.3% idle 9.2% (SRAM edges counted); IR at 1.25x VDD 0.610% VSS 0.483%; slack and hold figures from sign-off run T8
 T8-signoff,a520e9f (build of T8-final),2,signoff run -j 11 (own output folder; no --record),,65077,,0.466,,0.028,0,,3542030,setup func +0.466 ns slow; hold func +0.028 ns fast; fails: removal scan_shift -0.099 ns fast (rst_n and presetn to their synchronizers); hold scan_shift -0.002 ns (scan_in[7] to cfg_apb[134] SCD); crossings: chain 7 ends on u_apb_rst.release_n; placement grid antenna parasitics electrical corners equiv structure size pass; the remaining checks in the run record
 T9,a679ab1 (T8's route),2,both ECO rounds of the changed hold view and ECO hold margin on T8's first detailed route then signoff --only slack,,,,0.457,,-0.0002,,,3542030,ECO only (no new placement or route) on 6 threads; round 1 added 36 hold cells (T8: 12); scan-shift removal met (nothing left under its pending row); one scan-shift hold path left at -0.0002 ns (scan_in[7] to cfg_apb[134] SCD); func setup +0.457 ns
+R1.1-build,2944c95 (clean clone),2,make signoff NUM_CORES=12 from a clean clone beside the locked files: synthesis to GDS then the sign-off command (stopped after 27 min),52888,64986,57,0.263,,0.033,0,0,3542030,GDS 60 min after the start (clock tree 11 min with the port-register step; global route 4; detailed route 22; two ECO rounds 18 with their extractions: setup -0.235 to +0.264 ns and nothing left to repair in round 2); clock-tree stage identical to the trial of section 11 of the trunk-gate record (same SHA-256); 29 checks reported before the stop: 27 pass and slack and clocks fail only because nothing fails under their two pending rows; stopped to empty the pending list
+R1.1-own,2944c95 (build of R1.1-build),2,make own-checks NUM_CORES=3 on the release build,,64986,,,,,,,,every own check passes and each rejects its bad input; power-report flat-top 17.588 mW partial 62.3% idle 8.9% (SRAM edges counted); clock network 5.516 mW; IR at 1.25x VDD 0.599% VSS 0.478%; gated flops 6954 of 7040 (98.8%); scan-sim 8 chains of 880; 12.8 min
+R1.1-record,1589464 (build of R1.1-build),2,signoff run --record -j 12 on the release build,52888,64986,57,0.263,,0.033,0,0,3542030,SIGNOFF PASS with 29 checks passing (frozen rebuilt levels faults record not applicable); lock passes against the locked copy beside the clone; setup func slow +0.263 ns; hold func fast +0.033 and scan_shift +0.053 ns; port-register skew func slow clk 0.385 of 0.5 and scan_shift 1.051 of 1.2; clock slew 128.7 ps; worst load 63.81 of 64 fF (SRAM A_DOUT[1]); 696 diodes and antennas 0; power 17.43 mW; IR 0.321%; 33 min
+R1.1-release,1589464 (build of R1.1-build),2,signoff run --release -j 12 on the release build (own output folder),52888,64986,57,0.263,,0.033,0,0,3542030,release 1.1: SIGNOFF PASS with 30 checks passing under the release bars (record compares 26 figures with runs/signoff.csv and passes; lock passes; frozen rebuilt levels faults not applicable); same figures and mutant survivors as R1.1-record; 24 min
