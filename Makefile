@@ -21,11 +21,9 @@ CONFIG ?= llrf_core
 ifeq ($(CONFIG),llrf_core)
   DESIGN       := design.json
   PLAN         := flow/plan.tcl
-  ECO_SETTINGS := ECO_PORT_BRANCH_UNITS=0 ECO_REGISTER_LOAD_SHARE=0.9
 else ifeq ($(CONFIG),llrf_core_l4)
   DESIGN       := design_l4.json
   PLAN         := flow/plan.tcl flow/plan_l4.tcl
-  ECO_SETTINGS := ECO_PORT_BRANCH_UNITS=8 ECO_REGISTER_LOAD_SHARE=0.7
 else
   $(error CONFIG must be llrf_core or llrf_core_l4, not $(CONFIG))
 endif
@@ -99,13 +97,11 @@ $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/hold_view.tcl $(COMMON))
 
 # ECO_VIEW=func leaves the hold checks of scan shift out of the ECO.
-# ECO_SETTINGS give the units per branch of an input port's buffer tree
-# (0: every unit on the port buffer's trunk) and the share of a scan
-# flop's load limit above which the ECO takes the stronger flop. Over
-# the four-lane die the test_mode trunk had 29 unit buffers and 113
-# antenna diodes on one star net, at 2.67 ns of slew, and one register
-# output grew from 229 to 287 fF of wire in the second round's reroute
-# (run L4-3). The two-lane build keeps release 1.1's settings.
+# ECO_SETTINGS give the units per branch of an input port's buffer tree,
+# the repair margin on sign-off's extraction, and the share of a slew or
+# load limit above which a driver that repair leaves gets a buffer at its
+# pin (specification, section 19).
+ECO_SETTINGS := ECO_PORT_BRANCH_UNITS=8 ECO_REPAIR_MARGIN=0.2 ECO_DRIVE_SHARE=0.8
 ECO_VIEW ?= shift
 export ECO_VIEW
 
@@ -494,7 +490,23 @@ own-checks:
 
 # Every result from a clean checkout to GDS, then the sign-off command
 # and the project's own checks. Both always run, and either fails it.
-signoff: $(BUILD)/6_final.gds
+# Without CONFIG on the command line both configurations are built and
+# judged side by side, each with NUM_CORES threads.
+.PHONY: signoff-config signoff-llrf_core signoff-llrf_core_l4
+
+ifeq ($(origin CONFIG),file)
+signoff:
+	@status=0; \
+	$(MAKE) -j 2 -k signoff-llrf_core signoff-llrf_core_l4 || status=1; \
+	exit $$status
+else
+signoff: signoff-config
+endif
+
+signoff-llrf_core signoff-llrf_core_l4: signoff-%:
+	$(MAKE) signoff-config CONFIG=$* 2>&1 | tee build/signoff_$*.log
+
+signoff-config: $(BUILD)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) own-checks 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
@@ -504,16 +516,26 @@ signoff: $(BUILD)/6_final.gds
 # Continuous integration
 # ------------------------------------------------------------------
 
-# Sources, bench and mutants of both configurations; the flow of the
-# two-lane block through global placement with its checks; constraints
-# on its placed database; floorplan targets
+# Sources, bench and mutants of both configurations, side by side with
+# the flow of the two-lane block through global placement, its checks,
+# constraints on its placed database and floorplan targets. Each of the
+# three runs has its own thread count, which add up to 15.
+CI_SOURCE_JOBS := 5
+CI_FLOW_JOBS   := 5
+
+.PHONY: ci-sources-llrf_core ci-sources-llrf_core_l4 ci-layout
+
 ci:
-	signoff run signoff/llrf_core.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_ci
-	signoff run signoff/llrf_core_l4.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_ci_l4
-	$(MAKE) ci-flow CONFIG=llrf_core BUILD=build/llrf_core
-	signoff run signoff/llrf_core.toml -j $(NUM_CORES) --early build/llrf_core/3_global_place.odb --out build/signoff_early
-	$(MAKE) check-floorplan test-check-floorplan CONFIG=llrf_core BUILD=build/llrf_core CHECK_DB=build/llrf_core/3_global_place.odb
+	$(MAKE) -j 3 --output-sync=target ci-sources-llrf_core ci-sources-llrf_core_l4 ci-layout
 	@echo "5 passed, 0 failed"
+
+ci-sources-%:
+	signoff run signoff/$*.toml -j $(CI_SOURCE_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff_ci_$*
+
+ci-layout:
+	$(MAKE) ci-flow CONFIG=llrf_core BUILD=build/llrf_core NUM_CORES=$(CI_FLOW_JOBS)
+	signoff run signoff/llrf_core.toml -j $(CI_FLOW_JOBS) --early build/llrf_core/3_global_place.odb --out build/signoff_early
+	$(MAKE) check-floorplan test-check-floorplan CONFIG=llrf_core BUILD=build/llrf_core CHECK_DB=build/llrf_core/3_global_place.odb NUM_CORES=$(CI_FLOW_JOBS)
 
 # ------------------------------------------------------------------
 # Pictures

@@ -948,7 +948,13 @@ to 1.6 ns before any port logic and every SP and ER read would miss setup
 
 Each bank's ``A_DOUT`` is therefore captured by a register placed in the
 channel next to the macro's pins, on the bank's gated clock, with less than
-70 um of route. The bank select follows one cycle later, where the path from
+70 um of route. Global placement by wire length alone put the capture
+registers of the low bits of the west banks 190 to 375 um from their pins,
+and the macro output, whose load limit is 64 fF, then drove up to 64.32 fF
+(run L4-4). The global-placement stage therefore sets each capture register
+in one of the two rows under the halo at the x position of its pin, even
+bits in the upper row, and holds it there for the second placement pass.
+The farthest capture register then lies within 36 um of its pin. The bank select follows one cycle later, where the path from
 the capture register across the array has the whole period less the flop's
 clock-to-output of about 0.4 ns. A read takes four register stages: launch
 register, macro, capture register and bank select. The placed and routed
@@ -971,6 +977,38 @@ point) covers both corners. With 41 such pins in a bank (9 address and 32
 data), about 490 delay cells are expected in the twelve banks. The control
 pins need 0.46 ns at the slow corner and at most one buffer each. Hold on
 the SRAM input pins is reported at every corner after routing.
+
+The tree builder balances each macro's clock pin against the registers of
+its bank with a chain of five to seven ``sg13g2_buf_4`` cells behind the
+bank gate. With that chain the macro is clocked after its launch registers,
+and release 1.1 carried 1,627 hold cells at the SRAM inputs (the four-lane
+run L4-1 1,869). The table gives the budget of bank 0 of table 0 on the
+two-lane clock-tree database before any hold repair (run SH-2L), as means
+over each pin group. Launch and ``A_CLK`` are the clock arrivals at the
+launch register and at the macro, data is the launch register's
+clock-to-output and wire, and hold is the macro's Liberty requirement at
+the path's slews.
+
+=============================  ==============  ==============  ==============  ==============
+Figure                         Slow, chain     Slow, no chain  Fast, chain     Fast, no chain
+=============================  ==============  ==============  ==============  ==============
+Launch register clock          3.38 ns         3.38 ns         1.58 ns         1.58 ns
+``A_CLK``                      3.86 ns         2.95 ns         1.71 ns         1.33 ns
+Data, ``A_DIN``                0.41 ns         0.41 ns         0.17 ns         0.17 ns
+Hold, ``A_DIN``                0.75 ns         0.75 ns         0.29 ns         0.29 ns
+Worst slack, ``A_DIN``         -0.89 ns        +0.01 ns        -0.31 ns        +0.07 ns
+Worst slack, ``A_ADDR``        -0.79 ns        +0.11 ns        -0.28 ns        +0.10 ns
+Pins below zero                43 of 44        0 of 44         43 of 44        0 of 44
+=============================  ==============  ==============  ==============  ==============
+
+The clock-tree stage therefore removes the chain, so that the macro's
+leaf buffer hangs on the root net of the bank gate and the macro is
+clocked 0.43 ns (slow) and 0.25 ns (fast) ahead of its launch registers.
+The read path gains the same time. The input setup paths lose it, and
+``A_MEN`` and ``A_WEN``, the tightest, still have over 6 ns at the slow
+corner, because their launch registers sit next to the macro. Hold repair
+with its margin of 0.05 ns then adds only short delay cells on the data
+pins below that margin.
 
 Every bank has launch registers of its own, listed below. None of them
 drives a pin of another bank, and the table port's outputs reach the banks
@@ -2101,3 +2139,60 @@ recorded in the run records "four-lane derivative, first full pass" and
 README. The derivative is frozen
 with that pass, with the outline of section 18.5, which is to join its
 limits as a goal on ``die_area_um2``.
+
+19. Electrical and timing margins
+=================================
+
+19.1 Targets
+------------
+
+Both configurations hold the margins below at sign-off, at every corner
+and in both modes. The slew limit is the kit's ``max_transition`` of
+2.507 ns, and each load limit is the ``max_capacitance`` of the driving
+pin in its Liberty view (64 fF for an SRAM output, 300 fF for
+``sg13g2_sdfrbpq_1``, 600 fF for ``sg13g2_buf_2``). The port-register
+skew bounds are those of the sign-off command.
+
+==============================  =========================  =======================
+Figure                          Bound                      Target
+==============================  =========================  =======================
+Worst load                      pin's Liberty limit        at most 90% of it
+Worst slew                      2.507 ns                   at most 2.256 ns
+Port-register skew, ``clk``     0.5 ns                     at most 0.45 ns
+Port-register skew, ``pclk``    0.6 ns                     at most 0.54 ns
+Port-register skew, shift       1.2 ns                     at most 1.08 ns
+Setup, ``func``, slow corner    0                          at least +0.15 ns
+Hold, both modes                0                          at least +0.02 ns
+==============================  =========================  =======================
+
+19.2 Repair margins
+-------------------
+
+Placement, the clock tree, global route and the first repair on the
+detailed route's global routes use margins of 25% on slew and load, on
+the flow's own estimates. The routed ECO repairs on the sign-off
+command's own extraction at the slow corner (maximum RC), in two rounds,
+and the nets that a round changes are routed again after its repair.
+
+The ECO's electrical repair aims at 80% of every limit (a margin of 20%).
+The remaining 10 points up to the target cover what the incremental
+route adds to a changed net. Any driver that stays over 80% of a limit
+after that repair, because it is a register, a macro output or a cell
+without a stronger size, gets a ``sg13g2_buf_8`` at its output pin,
+which takes over every load of the net. Registers are not resized
+after the clock tree. ``sg13g2_sdfrbpq_2`` is 0.48 um wider than
+``sg13g2_sdfrbpq_1``, so a resized register moves in legalization and
+its clock net is routed again.
+
+19.3 Port buffer trees
+----------------------
+
+An input under case analysis gets no buffer from the flow's port
+buffering, and ``test_mode`` reaches the reset multiplexers of every
+unit across the die. The ECO gives it a ``sg13g2_buf_8`` at its pin, a
+trunk to branch buffers (``sg13g2_buf_8``) at the centre of at most
+eight units each, and one ``sg13g2_buf_2`` among each unit's loads. The
+units are halved along the wider side of their spread until each branch
+holds eight or fewer. With every unit on the trunk, the four-lane trunk
+carried 29 unit buffers and 113 antenna diodes at 2.668 ns of slew (run
+L4-3), and the two-lane one read 2.304 ns in release 1.1.

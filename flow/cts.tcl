@@ -185,6 +185,60 @@ foreach run $chains {
 puts "Delay chains: [llength $chains], $chain_cells cells fewer"
 
 # ------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------
+
+# The tree builder balances each macro's clock pin against the bank's
+# registers with a chain of five to seven buf_4 cells behind the bank
+# gate. The macro was then clocked 0.47 ns after its launch registers at
+# the slow corner and 0.13 ns at the fast one, on top of a hold
+# requirement of 0.69 to 0.75 ns (slow) and 0.28 to 0.29 ns (fast) at
+# its address and data pins, and every one of those pins took hold
+# cells (run SH-2L). The chain is removed, so the macro's leaf buffer
+# hangs on the gate's root net and the macro is clocked ahead of its
+# launch registers.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set sram_chain_cells 0
+set sram_macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set leaf [net_driver [[$inst findITerm A_CLK] getNet]]
+  if {$leaf eq "NULL" || [$leaf findITerm A] eq "NULL"} {
+    error "the clock pin of [$inst getName] has no buffer ahead of it"
+  }
+  set chain {}
+  set input [[$leaf findITerm A] getNet]
+  while {[set driver [net_driver $input]] ne "NULL" && [string match delaybuf_* [$driver getName]]
+         && [llength [$input getITerms]] == 2} {
+    lappend chain $driver
+    set input [[$driver findITerm A] getNet]
+  }
+  if {[llength $chain] == 0} {
+    continue
+  }
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $input
+  foreach cell $chain {
+    set net [[$cell findITerm X] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+  incr sram_chain_cells [llength $chain]
+  incr sram_macros
+}
+puts "SRAM clock pins: $sram_chain_cells delay buffers removed ahead of $sram_macros macros"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
 # Port registers
 # ------------------------------------------------------------------
 

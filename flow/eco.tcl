@@ -27,13 +27,14 @@ if {$eco_view ni {shift func}} {
   error "ECO_VIEW is shift or func, not $eco_view"
 }
 
-foreach setting {ECO_PORT_BRANCH_UNITS ECO_REGISTER_LOAD_SHARE} {
+foreach setting {ECO_PORT_BRANCH_UNITS ECO_REPAIR_MARGIN ECO_DRIVE_SHARE} {
   if {![info exists ::env($setting)]} {
-    error "ECO: $setting is not set (the Makefile sets it for each configuration)"
+    error "ECO: $setting is not set (the Makefile sets it)"
   }
 }
-set port_branch_units   $::env(ECO_PORT_BRANCH_UNITS)
-set register_load_share $::env(ECO_REGISTER_LOAD_SHARE)
+set port_branch_units $::env(ECO_PORT_BRANCH_UNITS)
+set repair_margin     $::env(ECO_REPAIR_MARGIN)
+set drive_share       $::env(ECO_DRIVE_SHARE)
 
 # ------------------------------------------------------------------
 # Extracted parasitics
@@ -126,25 +127,32 @@ proc unbuffered_inputs {} {
   }
   return $ports
 }
-# Driver pins of the slew and load violations that STA reports, nets
-# driven by a port or by the clock tree left out (the port buffers and
-# the clock-buffer sizing take those)
-proc overloaded_drivers {} {
-  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+# Driver pins of nets whose slew or load at the slow corner is over the
+# share of its limit, nets driven by a port or by the clock tree left
+# out (the port buffers and the clock-buffer sizing take those), and
+# drivers that are buffers of the strongest size used here
+proc overloaded_drivers {share} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -scenes slow -max_count 1000000 -no_line_splits
+  }
   set drivers [dict create]
   foreach line [split $text "\n"] {
-    if {![string match "*VIOLATED*" $line]} {
+    set line [string trim $line]
+    if {![regexp {\((VIOLATED|MET)\)$} $line]} {
       continue
     }
-    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
-      error "ECO: unparsed violation line: $line"
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)$} $line -> name limit value]} {
+      error "ECO: unparsed check line: $line"
+    }
+    if {$limit <= 0 || $value <= $share * $limit} {
+      continue
     }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       set pin [get_ports -quiet $name]
     }
     if {$pin eq ""} {
-      error "ECO: violation on $name, which is neither a pin nor a port"
+      error "ECO: check on $name, which is neither a pin nor a port"
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
@@ -156,6 +164,10 @@ proc overloaded_drivers {} {
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
+      continue
+    }
+    if {[get_property [get_cells -of_objects $driver] ref_name] in {sg13g2_buf_8 sg13g2_buf_16}} {
+      puts "ECO: [get_full_name $driver] is a strong buffer at [format %.0f%% [expr {100.0 * $value / $limit}]] of its limit on $name"
       continue
     }
     dict set drivers [get_full_name $driver] $driver
@@ -171,10 +183,20 @@ proc eco_buffer {master name input output x y} {
 }
 set port_buffers [unbuffered_inputs]
 puts "ECO: [llength $port_buffers] input ports without a port buffer: [lmap bterm $port_buffers {$bterm getName}]"
+set overloaded [llength [overloaded_drivers $drive_share]]
+puts "ECO: $overloaded drivers over [format %.0f%% [expr {100.0 * $drive_share}]] of a slew or load limit"
 
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0 || [llength $port_buffers] > 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0 || [llength $port_buffers] > 0 || $overloaded > 0} {
   remove_fillers
   set before [placement_map]
+
+  # The database keeps the markers of an earlier route, which the count
+  # must not include
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    puts "ECO: [$category getMarkerCount] congestion markers of an earlier route removed"
+    odb::dbMarkerCategory_destroy $category
+  }
 
   global_route -start_incremental
 
@@ -288,33 +310,21 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0 |
   }
   global_connect
 
-  # A margin against what the router changes around the new cells; new
-  # buffers start at buf_2, as in the clock-tree and global-route stages
+  # Repair aims at 1 - ECO_REPAIR_MARGIN of each limit on sign-off's
+  # extraction, and the reroute of the nets that it changes may add the
+  # rest up to the specification's 90%. New buffers start at buf_2, as in
+  # the clock-tree and global-route stages.
   set_dont_use sg13g2_buf_1
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin [expr {100 * $repair_margin}] -cap_margin [expr {100 * $repair_margin}]
 
-  # repair_design sizes no register: 51 of S3's 54 load misses were
-  # sg13g2_sdfrbpq_1 outputs on long wires (300 fF limit, 600 fF for
-  # the _2), so those registers take the stronger cell. The bar is a
-  # share of the limit (ECO_REGISTER_LOAD_SHARE), since the reroute after
-  # this view can add to a net's load
-  set upsized 0
-  set slow [sta::find_scene slow]
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_sdfrbpq_1"] -filter "lib_pin_name == Q"] {
-    if {[[get_nets -of_objects $pin] capacitance $slow max] > $register_load_share * 0.3e-12} {
-      replace_cell [get_cells -of_objects $pin] sg13g2_sdfrbpq_2
-      incr upsized
-    }
-  }
-  puts "ECO: $upsized registers upsized for load"
-
-  # Drivers that stay over their slew or load limit after repair_design,
-  # because no stronger cell of them exists: table ports' nand3_1 gates
-  # driving 350 to 410 um of wire, hold delay cells driving a bank's
-  # scan link, an sdfrbpq_2 and an SRAM output (run S4). Each gets a
-  # buffer at its output pin that takes over all of its loads.
+  # Drivers that stay over ECO_DRIVE_SHARE of their slew or load limit
+  # after repair_design, which sizes no register and no macro, each get
+  # a buffer at the output pin that takes over all of the loads. A
+  # register is never resized here: its wider cell moves in legalization,
+  # and its clock net is routed again, which moved the port registers'
+  # clock arrivals (run L4-4, 404 registers sized up).
   set buffered 0
-  foreach driver [overloaded_drivers] {
+  foreach driver [overloaded_drivers $drive_share] {
     set net   [get_nets -of_objects $driver]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y

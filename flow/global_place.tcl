@@ -215,6 +215,50 @@ $trunk setPlacementStatus FIRM
 
 global_placement -density 0.62 -overflow 0.2 -routability_driven
 
+# Read capture registers under their pins
+# Placed by wire length alone, the capture registers of the low data
+# bits of the west banks lay 190 to 300 um from their A_DOUT pins, whose
+# limit is 64 fF, and the worst of them read 63.81 fF in release 1.1 and
+# 64.32 fF in the four-lane run L4-4. Each capture register goes to one
+# of the two rows under the halo at its pin, even bits above, and is held
+# there through the settle pass.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set captures {}
+set capture_before 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set top [expr {[$core yMin] + int(([$box yMin] - $plan(halo) * $dbu - [$core yMin]) / $row_height) * $row_height - $row_height}]
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || ![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]] || [[$load getMTerm] getName] ne "D"} {
+      error "[$inst getName]/A_DOUT\[$bit\] drives [llength $loads] pins, not a capture register alone"
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$pin_y > [$box yMin] + $dbu} {
+      error "[$inst getName]/A_DOUT\[$bit\] is not on the macro's south edge"
+    }
+    set register [$load getInst]
+    lassign [$register getLocation] x y
+    set capture_before [expr {max($capture_before, double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu)}]
+    set width [[$register getMaster] getWidth]
+    set x [expr {[$core xMin] + int(($pin_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+    $register setLocation $x [expr {$top - ($bit % 2) * $row_height}]
+    $register setPlacementStatus FIRM
+    lappend captures $register
+  }
+}
+puts [format "Capture registers: %d moved under their A_DOUT pins, the farthest was %.1f um away" \
+  [llength $captures] $capture_before]
+
 source $flow_dir/scan_chains.tcl
 
 # Ports get buffers once the chains own the scan ports
@@ -230,6 +274,9 @@ if {![info exists plan(settle_pass)] || $plan(settle_pass)} {
   global_placement -skip_initial_place -density 0.62 -routability_driven
 }
 $trunk setPlacementStatus PLACED
+foreach register $captures {
+  $register setPlacementStatus PLACED
+}
 
 # The regions have served. Repair buffers join no region, and the
 # legalizer keeps such cells out of every region, so they go now.

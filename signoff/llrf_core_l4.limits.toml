@@ -137,3 +137,10 @@ max    = 8000
 figure = "bench_lanes"
 min    = 4
 max    = 4
+
+# Frozen outline, 2,291.04 x 1,632.96 um, from the derivative's first
+# synthesis by the rule of a 1.4:1 rectangle at 52% starting
+# utilization. The bound leaves 73 um2 for rounding.
+[[goal]]
+figure = "die_area_um2"
+max    = 3741250
