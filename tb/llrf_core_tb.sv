@@ -1674,6 +1674,9 @@ module llrf_core_tb;
 
     expect_events();
     expect_pulse_count();
+
+    // Coefficient words over the whole range
+    coefficient_range_sweep();
     end_test();
   endtask
 
@@ -2222,6 +2225,9 @@ module llrf_core_tb;
     finish_pulse_checked();
     expect_events();
     expect_pulse_count();
+
+    // Test mode, then a core reset
+    test_mode_resets();
     end_test();
   endtask
 
@@ -3182,6 +3188,340 @@ module llrf_core_tb;
                  masks[i], offset);
       offset -= 2;
     end
+    expect_pulse_count();
+  endtask
+
+  // ==========================================================================
+  // Coefficient words over the whole range
+  // ==========================================================================
+
+  // Zero, the most negative word, 0.5 to 1.5, 1.5 to 2.0, other negative
+  // words, a Booth pattern, small positive words, or any word
+  function automatic bit [15:0] range_coefficient(int range, int pattern);
+    bit [31:0] draw = $urandom();
+    case (range)
+      0:       return 16'h0000;
+      1:       return 16'h8000;
+      2:       return 16'h2000 + 16'(draw % 32'h4000);
+      3:       return 16'h6000 + 16'(draw[12:0]);
+      4:       return 16'h8001 + 16'(draw % 32'h7FFF);
+      5:       return BOOTH_SET[pattern];
+      6:       return 16'h0001 + 16'(draw % 32'h1FFF);
+      default: return draw[15:0];
+    endcase
+  endfunction
+
+  function automatic bit [15:0] signed_draw(int low, int span);
+    bit [31:0] draw  = $urandom();
+    int        value = low + int'(draw[23:0] % 24'(span));
+    return draw[31] ? 16'(-value) : 16'(value);
+  endfunction
+
+  // Over eight sets every window position meets every range in both words
+  task automatic range_coefficients(input int set);
+    for (int p = 0; p < 8; p++) begin
+      bit [15:0] cosine = range_coefficient((p + 3 * set) % 8, set % 8);
+      bit [15:0] sine   = range_coefficient((p + 5 * set + 2) % 8, (set + 3) % 8);
+      cfg_write(REG_DEMOD_COEF + 16'(4 * p), {sine, cosine});
+    end
+  endtask
+
+  // One part of each gain is 0.56 to 1.31 and the other at most 0.5. A change
+  // of one in a lane result then moves the calibrated channel in most
+  // updates, while the vector sum stays mostly clear of its limits.
+  task automatic range_gains(input int set);
+    for (int k = 0; k < 8; k++) begin
+      bit [15:0] major = signed_draw(16'h2400, 16'h3000);
+      bit [15:0] minor = signed_draw(16'h0100, 16'h1F00);
+      cfg_write(REG_CAL_GAIN + 16'(4 * k), (k + set) % 2 ? {major, minor} : {minor, major});
+    end
+  endtask
+
+  // Set points and feedforward words are kept moderate, so that the drive
+  // saturates in a few updates only
+  task automatic range_tables(input int count);
+    for (int s = 0; s < count; s++) begin
+      tbl_write(AREA_SP, s, {signed_draw(0, 6000), signed_draw(0, 6000)});
+      tbl_write(AREA_FF, s, {signed_draw(0, 14000), signed_draw(0, 14000)});
+    end
+  endtask
+
+  // Amplitude and phase of every probe are drawn anew at each clk edge, so
+  // that each sample lands anywhere in the 14-bit range. Amplitudes reach
+  // 1.5 times full scale, so some samples sit at either limit.
+  bit probe_scramble = 0;
+
+  task automatic scramble_probes();
+    probe_scramble = 1;
+    fork
+      while (probe_scramble) begin
+        @(posedge clk);
+        for (int k = 0; k < 8; k++) begin
+          amplitude[k] = real'($urandom_range(12288, 0));
+          phase_deg[k] = real'($urandom_range(359, 0));
+        end
+      end
+    join_none
+  endtask
+
+  // Demodulation coefficients over the whole 16-bit range with random
+  // probes, eight sets with every channel and two with a partial mask,
+  // each a pulse of four slots checked against the model
+  task automatic coefficient_range_sweep();
+    localparam int LENGTH = 4;
+    bit [7:0] masks [2] = '{8'h6D, 8'h92};
+    real      saved_amplitude [8];
+    real      saved_phase [8];
+
+    // Loop settings
+    cfg_write(REG_CTRL,       32'h0);
+    cfg_write(REG_CHAN_MASK,  32'hFF);
+    cfg_write(REG_PULSE_LEN,  32'(LENGTH - 1));
+    cfg_write(REG_KP,         32'h0000_1BF5);
+    cfg_write(REG_KI,         32'h0000_0123);
+    cfg_write(REG_INT_LIMIT,  32'h0000_2F3B);
+    cfg_write(REG_MIMO_11,    32'h0000_3E17);
+    cfg_write(REG_MIMO_12,    32'h0000_02E9);
+    cfg_write(REG_MIMO_21,    32'h0000_FD13);
+    cfg_write(REG_MIMO_22,    32'h0000_3E4B);
+
+    // Random probes at full envelope
+    saved_amplitude = amplitude;
+    saved_phase     = phase_deg;
+    idle_level      = 1.0;
+    envelope        = 1.0;
+    scramble_probes();
+
+    // All channels
+    for (int set = 0; set < 8; set++) begin
+      range_coefficients(set);
+      range_gains(set);
+      for (int p = 0; p < 8; p++)
+        cfg_expect(REG_DEMOD_COEF + 16'(4 * p));
+      range_tables(LENGTH);
+      commit(1);
+      start_pulse(3);
+      finish_pulse_checked();
+    end
+
+    // Partial masks
+    foreach (masks[i]) begin
+      cfg_write(REG_CHAN_MASK, {24'h0, masks[i]});
+      range_coefficients(8 + i);
+      range_gains(8 + i);
+      range_tables(LENGTH);
+      commit(1);
+      start_pulse(3);
+      finish_pulse_checked();
+    end
+
+    // Probes back to the cavity model
+    probe_scramble = 0;
+    @(posedge clk);
+    amplitude  = saved_amplitude;
+    phase_deg  = saved_phase;
+    idle_level = 0.05;
+
+    check_tables(AREA_ER, 0, LENGTH);
+    expect_events();
+    expect_pulse_count();
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  function automatic realtime pclk_edge_after(realtime t);
+    realtime rise = PCLK_PHASE + PCLK_PERIOD * $ceil((t - PCLK_PHASE) / PCLK_PERIOD);
+    if (rise <= t)
+      rise += PCLK_PERIOD;
+    return rise;
+  endfunction
+
+  // rst_n rises 1.3 ns after a clk edge chosen so that a pclk edge follows
+  // edge 1 of the release by at least 0.2 ns and the second pclk edge after
+  // edge 1 comes before edge 4. A table write whose setup phase ends on the
+  // fourth pclk edge after edge 1 must then be done when the units leave
+  // reset at once, in test mode, and refused when they leave it on edge 3.
+  // Edge 1 carries a strobe, and a trigger comes on edge 1 in test mode and
+  // on edge 2 out of it.
+  task automatic core_release_timed(input bit bypass, output longint first_edge);
+    realtime   latest = 3.0 * clk_period - PCLK_PERIOD - 0.5;
+    realtime   edge_one;
+    realtime   pclk_one;
+    bit [31:0] word  = $urandom();
+    bit [31:0] rdata;
+    bit        error;
+    int        cycles;
+    int        tries = 0;
+
+    // Release edge
+    strobe_pause = 1;
+    forever begin
+      @(posedge clk);
+      edge_one = $realtime + clk_period;
+      pclk_one = pclk_edge_after(edge_one);
+      if (pclk_one - edge_one >= 0.2 && pclk_one - edge_one <= latest)
+        break;
+      if (++tries > 100) begin
+        $display("ERROR a clk period of %0.3f ns gives no release edge for the timed table write", clk_period);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    #(1.3);
+    rst_n          = 1;
+    first_edge     = edge_count + 1;
+    core_live_edge = bypass ? first_edge : first_edge + CORE_RELEASE;
+    model.core_reset();
+    fast_edges.push_back(first_edge);
+    next_strobe    = bypass ? first_edge + strobe_interval : first_edge + CORE_RELEASE;
+    strobe_pause   = 0;
+    trig_accept    = 0;
+    trig_counts    = 1;
+    trig_edge      = bypass ? first_edge : first_edge + 1;
+
+    // Timed table write
+    #(pclk_one + 2.0 * PCLK_PERIOD + APB_SKEW - $realtime);
+    apb_point = $realtime;
+    apb_xfer(1, table_address(AREA_ER, 7), word, rdata, error, cycles);
+    if (bypass && (error || cycles > TABLE_WAITS + 1))
+      fail($sformatf("test mode: ER write decided on the fourth pclk edge after the release ended with pslverr %b after %0d access cycles",
+                     error, cycles));
+    if (!bypass && !error)
+      fail("ER write decided on the fourth pclk edge after the release was done before the core left reset");
+    if (!error)
+      model.table_write(AREA_ER, 7, word);
+  endtask
+
+  // APB reset of three pclk cycles in test mode. The APB side leaves reset
+  // as presetn rises, so a read set up in the first pclk cycle after it is
+  // answered without a wait state.
+  task automatic apb_reset_test_mode(input bit [15:0] address, input bit [31:0] mask, input bit [31:0] expected,
+                                     input string what);
+    bit [31:0] rdata;
+    bit        error;
+    int        cycles;
+    apb_align();
+    apb_reset_assert();
+    repeat (3) apb_align();
+    presetn = 1;
+    apb_xfer(0, address, 0, rdata, error, cycles);
+    if (cycles != 1 || error || (rdata & mask) != expected)
+      fail($sformatf("test mode: %s read in the first pclk cycle after presetn rose took %0d access cycles, pslverr %b, data %h",
+                     what, cycles, error, rdata));
+  endtask
+
+  // Operation, an APB reset and a core reset in a pulse, all in test mode,
+  // then the core reset that must follow test mode
+  task automatic test_mode_resets();
+    bit [31:0] rdata;
+    longint    abort_edge;
+    longint    first_edge;
+
+    // Core reset, then test mode
+    wait_quiet();
+    core_reset_assert();
+    repeat (4) @(posedge clk);
+    #(3.1);
+    test_mode = 1;
+    repeat (4) @(posedge pclk);
+    expect_status(32'h02, "in a core reset in test mode");
+    apb_reset_test_mode(REG_ID, 32'hFFFF_FF00, {ID_CODE, VERSION, 8'h00}, "ID");
+    expect_status(32'h02, "in a core reset after an APB reset in test mode");
+
+    // Release in test mode
+    core_release_timed(1, first_edge);
+    wait_core_up();
+    expect_invalid_after_reload();
+    expect_events();
+    cfg_expect_all();
+
+    // Tables and a pulse in test mode
+    program_block(8'hFF, 2, 0, 0);
+    fill_tables(0, 2);
+    check_tables(AREA_SP, 0, 2);
+    check_tables(AREA_FF, 0, 2);
+    if (model.er_known[7])
+      tbl_expect(AREA_ER, 7);
+    calibrate();
+    commit(1);
+    expect_status(32'h01, "after a commit in test mode");
+    start_pulse(4);
+    finish_pulse_checked();
+    check_tables(AREA_ER, 0, 2);
+    expect_pulse_count();
+
+    // APB reset in test mode
+    apb_reset_test_mode(REG_CHAN_MASK, 32'hFFFF_FFFF, 32'hFF, "CHAN_MASK");
+    cfg_expect_all();
+    program_block(8'hFF, 2, 0, 0);
+    calibrate();
+    commit(1);
+
+    // Core reset in a pulse in test mode
+    start_pulse(4);
+    wait (win_count >= 5);
+    core_reset_assert();
+    abort_edge = reset_edge;
+    repeat (4) @(posedge pclk);
+    expect_status(32'h02, "in a core reset in test mode");
+    tbl_write(AREA_FF, 1, $urandom(), 1);
+    reg_read(REG_EVENTS, rdata, 1);
+    commit(0);
+
+    // In test mode the units leave reset as rst_n rises, so rst_n is held
+    // low well past two pclk periods, or the APB side could miss the reset.
+    #(150.0);
+    core_release_timed(1, first_edge);
+    finish_aborted_pulse(abort_edge);
+    wait_core_up();
+    expect_invalid_after_reload();
+    expect_events();
+    expect_pulse_count();
+    fill_tables(0, 2);
+    calibrate();
+    commit(1);
+    start_pulse(3);
+    finish_pulse_checked();
+    check_tables(AREA_ER, 0, 2);
+
+    // Outputs are not defined from the fall of test_mode to the next core
+    // reset, so the monitor and the strobes are off in between.
+    wait_quiet();
+    monitor_on = 0;
+    strobe_run = 0;
+    repeat (4) @(posedge clk);
+    #(3.1);
+    test_mode = 0;
+    repeat (5) @(posedge clk);
+
+    // Core reset after test mode
+    core_reset_assert();
+    dac_log.delete();
+    diag_log.delete();
+    dac_last  = '0;
+    diag_last = '0;
+    #(1.0);
+    if (dac_valid || dac_data != 0 || diag_valid || diag_data != 0)
+      fail($sformatf("outputs not cleared 1 ns after the core reset that follows test mode: dac %b %h, diag %b %h",
+                     dac_valid, dac_data, diag_valid, diag_data));
+    monitor_on  = 1;
+    next_strobe = edge_count + 2;
+    strobe_run  = 1;
+    #(150.0);
+    core_release_timed(0, first_edge);
+    wait_core_up();
+    expect_invalid_after_reload();
+    expect_events();
+    cfg_expect_all();
+    fill_tables(0, 2);
+    calibrate();
+    commit(1);
+    start_pulse(3);
+    finish_pulse_checked();
+    check_tables(AREA_ER, 0, 2);
+    expect_events();
     expect_pulse_count();
   endtask
 
