@@ -954,7 +954,8 @@ and the macro output, whose load limit is 64 fF, then drove up to 64.32 fF
 (run L4-4). The global-placement stage therefore sets each capture register
 in one of the two rows under the halo at the x position of its pin, even
 bits in the upper row, and holds it there for the second placement pass.
-The farthest capture register then lies within 36 um of its pin. The bank select follows one cycle later, where the path from
+After detailed placement the farthest capture register lies 35 um from
+its pin at two lanes and 45 um at four. The bank select follows one cycle later, where the path from
 the capture register across the array has the whole period less the flop's
 clock-to-output of about 0.4 ns. A read takes four register stages: launch
 register, macro, capture register and bank select. The placed and routed

@@ -17,6 +17,18 @@ Metal5 straps over the macros and the TopMetal1 straps of the grid.
 
 ## Status
 
+The head (commits a13280d and cccb615) changes the flow and the main
+testbench for release 1.2: capture registers placed under their SRAM
+pins, the tree builder's balancing chains in front of the SRAM clock
+pins removed, an ECO that buffers overloaded drivers instead of
+resizing registers, with repair at 80% of each limit, and the checks of
+the extra testbench's two runs in the main testbench (run record
+"margins and closure of both configurations for release 1.2"). Both
+configurations were rebuilt from it (runs 2L-5 and L4-5); their
+sign-off runs have not yet given a verdict, so the figures below are
+release 1.1's and L4-3's, and `signoff/pending` lists the derivative's
+record row.
+
 The repository holds two configurations of the block, chosen with
 `CONFIG` (section Use): the two-lane block `llrf_core`, which is
 released and signed off, and the four-lane derivative `llrf_core_l4`,
