@@ -434,6 +434,26 @@ sram-timing: $(BUILD)/6_final.odb
 	@mkdir -p $(LOGS)
 	SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(OPENROAD) scripts/sram_timing.tcl 2>&1 | tee $(LOGS)/sram_timing.log
 
+# Worst slew and load of every pin as a share of its Liberty limit, at
+# the slow and fast corners, with the parasitics of the sign-off run
+# in SIGNOFF_OUT; the specification's bar is 90%
+ELECTRICAL_SHARE = DB=$(BUILD)/6_final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics SHARE=$(1) \
+                   $(OPENROAD) scripts/electrical_share.tcl
+
+.PHONY: electrical-share test-electrical-share
+electrical-share: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	$(call ELECTRICAL_SHARE,0.9) 2>&1 | tee $(LOGS)/electrical_share.log
+
+# A bar of 50% must fail, on the slow corner's slew or load
+test-electrical-share: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	@if $(call ELECTRICAL_SHARE,0.5) > $(LOGS)/electrical_share_bad.log 2>&1; then \
+	  echo "electrical-share passed a bar of 50%"; exit 1; fi
+	@grep -q "^FAIL max .* at the slow corner: worst .* bar 50%" $(LOGS)/electrical_share_bad.log || \
+	  { echo "electrical-share failed, but not on the bar"; cat $(LOGS)/electrical_share_bad.log; exit 1; }
+	@echo "electrical-share rejects a bar of 50%"
+
 # Cells that the flow added, by step and by cause (setup, hold, slew,
 # load, ports, tree levels, antenna), from the database in DB (default
 # the final one), which is only read
@@ -481,7 +501,7 @@ clock-trunk:
 
 OWN_CHECKS := check-floorplan test-check-floorplan scan-sim test-scan-sim xprop-sim test-xprop-sim \
               power-report test-power-windows test-clock-power test-ir-windows test-ir-taps \
-              gated-flops test-gated-flops
+              gated-flops test-gated-flops electrical-share test-electrical-share
 
 .PHONY: signoff own-checks
 

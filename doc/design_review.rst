@@ -802,9 +802,14 @@ from the derivative's sign-off runs, a CI run and the extra testbench.
        (``ECO_SETTINGS``). The two-lane settings keep release 1.1's ECO.
      - ``electrical`` of the derivative's sign-off run on a build with
        the new settings
-     - closed for the misses found: run L4-4 (build of 9a7c4b9) has no
-       slew miss and no register load miss; its new miss, an SRAM output
-       at 64.32 fF of 64, stays open in the pending list
+     - closed: run L4-4 (build of 9a7c4b9) had no slew miss and no
+       register load miss, and one SRAM output at 64.32 fF of 64. With
+       the capture registers under their pins, ECO repair to 80% and
+       buffers at overloaded drivers instead of resized registers
+       (specification 10.3 and 19), run L4-5 passes ``electrical``, its
+       worst pins reading 78.9% of the slew limit and 80.0% of a load
+       limit at the slow corner and its SRAM outputs 12.15 fF at most
+       (``make electrical-share``)
 
 2. Budgets rechecked
 ====================

@@ -118,3 +118,137 @@ corner, clock-tree database: ``A_MEN`` +6.230, ``A_WEN`` +6.369,
 After the clock-tree stage's hold repair (margin 0.05 ns, both modes),
 ``make hold-cells`` counts 599 cells at SRAM inputs at two lanes and 680
 at four, against 1,627 and 1,869 in the final databases before.
+
+4. Electrical margins
+=====================
+
+The ECO now repairs to 80% of every limit on sign-off's extraction, and
+every driver that stays over 80% after ``repair_design`` (registers,
+macro outputs and cells without a stronger size) gets a
+``sg13g2_buf_8`` at its output pin. Registers are no longer resized.
+``test_mode`` is built in branches of at most 8 units in both
+configurations (specification, section 19). In L4-5 the two rounds
+read, on sign-off's extraction of their input database::
+
+    ECO: before, setup 0.343 ns, hold -0.487 ns, 51 slew and 16 load misses
+    ECO: 222 drivers over 80% of a slew or load limit
+    ECO: test_mode buffered at its pin, at 4 branches and at 29 units
+    ECO: 195 drivers buffered for slew or load
+    ECO: 710 nets routed again
+    ...
+    ECO: before, setup 0.360 ns, hold 0.001 ns, 0 slew and 0 load misses
+    ECO: 12 drivers over 80% of a slew or load limit
+    ECO: 11 drivers buffered for slew or load
+    ECO: 59 nets routed again
+
+The 51 slew misses of the first round were the reset multiplexers that
+``test_mode`` reaches (3.58 ns before its tree), and the load misses
+were mostly capture-register outputs, which now cross the channel
+(section 2). The sign-off command's electrical reports give only the
+pin of least slack, so a script of the project's own,
+``make electrical-share``, reads every pin's slew and load against its
+limit on sign-off's parasitics of the final database. It fails a bar of
+50% on the slow corner, as ``make test-electrical-share`` checks.
+
+==================================  =====================  =====================
+Figure                              L4-4 / release 1.1     L4-5
+==================================  =====================  =====================
+Worst load, slow corner             64.32 of 64 fF         80.0% (u_learn/er_addr[8] Q, 0.24 of 0.3 pF)
+Worst slew, slow corner             under 2.507 ns         78.9% (wire2452/A, 1.98 of 2.51 ns)
+Worst load, fast corner             not read               63.3%
+Worst slew, fast corner             not read               42.1% (an SRAM ``A_WEN``)
+Worst SRAM output load              64.32 fF               12.15 fF (19.0%)
+==================================  =====================  =====================
+
+The typical corner was read only through the sign-off command's
+least-slack pins (``A_DOUT[30]`` at 11.30 fF, ``A_WEN`` at 0.266 ns of
+0.476).
+
+5. Port-register skew
+=====================
+
+L4-4 read 0.471 ns (``clk``) and 1.190 ns (``scan_shift``) at the slow
+corner, against L4-3's 0.410 and 0.958 ns, after its ECO resized 404
+registers. The rule of that ECO (a register whose output load is over
+70% of 300 fF takes ``sg13g2_sdfrbpq_2``) was applied to L4-5's routed
+database in two ways. ``scripts/port_register_probe.tcl`` finds 383
+such registers on 115 leaf clock nets, and only 2 of the 119 registers
+on ``clk`` port paths on those nets::
+
+    Registers over 70% of 300 fF: 383, on 115 leaf clock nets, with 2 of the port registers
+
+The ECO of commit 750c8d9 was then run on the same routed database in a
+folder of its own (run L4-5old, first round only), and its port-register
+skew compared with the first round of the present ECO (run L4-5r1) by
+``signoff run --only parasitics,clocks``. L4-5r1 reads, at the slow
+corner::
+
+    port_skew/func/slow_1p08V_125C/clk     0.37704 ns (at most 0.5), u_seq/trig_q$_DFF_PN0_/CLK at 4.189, mean 3.812
+    port_skew/func/slow_1p08V_125C/pclk    0.23873 ns (at most 0.6)
+    port_skew/scan_shift/slow_1p08V_125C/shift
+                                           1.1427 ns (at most 1.2), g_table[1].g_bank[0].u_bank_rst/release_n$_DFF_PN0_/CLK at 5.013, mean 3.87
+
+The old ECO on the same database (L4-5old) resized 378 registers and
+routed 1,470 nets again, against 710, and read:
+
+=========================  ==============  ==============
+Slow corner                L4-5old         L4-5r1
+=========================  ==============  ==============
+``clk``                    0.381 ns        0.377 ns
+``pclk``                   0.241 ns        0.239 ns
+``scan_shift``             1.217 ns        1.143 ns
+Mean scan-shift latency    3.927 ns        3.870 ns
+Latest release register    5.144 ns        5.013 ns
+=========================  ==============  ==============
+
+Resizing moved the wider registers in legalization and routed their
+clock nets again, which put 0.06 ns on the mean and 0.13 ns on the
+latest release register, and took ``scan_shift`` over its bound of 1.2
+ns. In ``scan_shift`` every scan flop is a port register (7,405 of
+them), and the latest are the units' reset release registers, which
+hang behind the trunk gate and the release gate. Without resizing the
+figure is 1.143 ns, still above the specification's 1.08 ns; the
+release registers' place in the tree sets it, and that is open.
+
+6. ECO congestion markers
+=========================
+
+The ECO counted the global router's markers after its incremental
+route, but the database keeps the markers of an earlier route, so L4-4
+printed 216 in both rounds. Each round now removes the stored category
+before its incremental route. L4-5's second round read::
+
+    ECO: 67 congestion markers of an earlier route removed
+    ECO: 0 congestion markers after the incremental route
+
+7. Continuous integration
+=========================
+
+``make ci`` now runs the sources, bench and mutants of each
+configuration and the two-lane flow through global placement as three
+jobs side by side, at 5 threads each. Its time on a clean clone was not
+measured in this session; CI-114ddf3 took 53.5 minutes with the jobs in
+sequence.
+
+8. Runs
+=======
+
+==========  ====================================================================================
+Run         Content
+==========  ====================================================================================
+SH-2L       ``scripts/sram_hold.tcl`` on the two-lane clock-tree database of a13280d's flow, with
+            and without the SRAM clock chains, slow and fast corners
+SH-L4       the same on the four-lane clock-tree database, with the chains
+L4-5        ``make gds CONFIG=llrf_core_l4 NUM_CORES=8`` of cccb615's inputs from synthesis on a new
+            machine, then ``signoff run signoff/llrf_core_l4.toml -j 8 --record``, own checks,
+            ``make electrical-share`` and ``make sram-timing``
+L4-5r1      ``signoff run --only parasitics,clocks`` on L4-5's first ECO round
+L4-5old     the ECO of commit 750c8d9 (settings 8 and 0.7) on L4-5's routed database, first round,
+            and ``signoff run --only parasitics,clocks`` on it
+2L-5        ``make gds CONFIG=llrf_core NUM_CORES=4`` of the same inputs, then ``signoff run
+            signoff/llrf_core.toml -j 7 --record``
+==========  ====================================================================================
+
+Not run in this session: ``--release`` on either configuration, the
+two-lane own checks, ``make views`` and ``make check-views`` on either
+build, a clean-clone ``make signoff``, and CI's time on a clean clone.

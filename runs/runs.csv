@@ -85,3 +85,9 @@ L4-3,114ddf3,4,make gds CONFIG=llrf_core_l4 NUM_CORES=7 from the clock tree then
 2L-rel,114ddf3 (build of 2L-R),2,signoff run signoff/llrf_core.toml --release -j 5,52888,64986,57,0.263,0.00,0.033,0,0,3542030,SIGNOFF PASS with 30 checks under the release bars; record compared 26 figures; mutants by the locked testbench alone 26 of 30 (survivors 9 15 17 24); 53 min beside the four-lane runs
 L4-4,9a7c4b9,4,make gds CONFIG=llrf_core_l4 NUM_CORES=8 (both ECO rounds on L4-3's route) then signoff run --only parasitics corners electrical slack clocks -j 8,60623,,57,0.295,0.00,0.040,0,0,3741177,test_mode tree in 4 branches of 29 units; 404 registers upsized; 0 slew misses; 1 load miss (SRAM A_DOUT[6] 64.32 of 64 fF); port skew clk 0.471 shift 1.190 of 1.2; other checks not run
 2L-eco,9a7c4b9,2,make gds CONFIG=llrf_core NUM_CORES=6 (both ECO rounds rerun on the new eco.tcl and settings),52888,64986,57,,,,,,3542030,5_4_eco.odb byte for byte that of 2L-R so the final stage did not rerun; second round had nothing to repair
+SH-2L,a13280d,2,clock tree (scripts/sram_hold.tcl on 4_1_tree.odb),52888,,,,,,,,3542030,bank 0 of table 0: A_CLK 0.474 ns (slow) and 0.130 ns (fast) after its launch registers behind 5 to 7 balancing buf_4; Liberty hold A_DIN 0.749/0.293 ns; worst A_DIN slack -0.891/-0.307 ns; 43 of 44 pins below zero; with the chain removed A_CLK 0.430/0.251 ns ahead and no pin below zero (A_DIN +0.012/+0.074)
+SH-L4,a13280d,4,clock tree (scripts/sram_hold.tcl on 4_1_tree.odb),60623,,,,,,,,3741177,bank 0 of table 0 with the chain: A_CLK 0.622 ns (slow) and 0.181 ns (fast) after its launch registers; worst A_DIN slack -1.027/-0.353 ns; 44 and 43 of 44 pins below zero
+L4-5r1,cccb615,4,signoff run --only parasitics clocks on 5_3_eco.odb of L4-5,60623,,57,,,,,,3741177,port skew slow clk 0.377 pclk 0.239 shift 1.143 ns (latest g_table[1].g_bank[0].u_bank_rst/release_n at 5.013 against a mean of 3.870)
+L4-5old,750c8d9 eco.tcl on L4-5's 5_2_route.odb,4,first ECO round of the old script (settings 8 and 0.7) then signoff run --only parasitics clocks,60623,,57,,,,,,3741177,378 registers resized; 1470 nets rerouted (710 with the new ECO); port skew slow clk 0.381 pclk 0.241 shift 1.217 ns over the bound of 1.2 (release register 5.144 against a mean of 3.927)
+TB-2L,cccb615,2,signoff run --only bench mutants coverage with a scratch configuration without the extra bench -j 3,,,,,,,,,,main testbench alone: bench 16 of 16 in 26.8 s; mutants 27 of 30 (90%) control 18 of 20 with mutant 9 unproved (release 1.1's testbench 26 of 30); 99.52% lines 98.75% branches; survivors 9 17 24
+TB-L4,cccb615,4,signoff run --only bench mutants with a scratch configuration without the extra bench -j 3,,,,,,,,,,main testbench alone: bench 16 of 16 in 20.2 s; mutants 27 of 30 (90%) control 18 of 20 with mutant 9 unproved (release 1.1's testbench 25 of 30); survivors 9 17 25

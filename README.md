@@ -17,17 +17,34 @@ Metal5 straps over the macros and the TopMetal1 straps of the grid.
 
 ## Status
 
-The head (commits a13280d and cccb615) changes the flow and the main
-testbench for release 1.2: capture registers placed under their SRAM
-pins, the tree builder's balancing chains in front of the SRAM clock
-pins removed, an ECO that buffers overloaded drivers instead of
-resizing registers, with repair at 80% of each limit, and the checks of
-the extra testbench's two runs in the main testbench (run record
-"margins and closure of both configurations for release 1.2"). Both
-configurations were rebuilt from it (runs 2L-5 and L4-5); their
-sign-off runs have not yet given a verdict, so the figures below are
-release 1.1's and L4-3's, and `signoff/pending` lists the derivative's
-record row.
+Release 1.2 is in progress and not yet made. The head's flow and
+testbench (commits a13280d and cccb615) change what both
+configurations build: SRAM read capture registers placed under their
+pins, the tree builder's balancing chains ahead of the SRAM clock pins
+removed, an ECO that repairs to 80% of each limit and buffers an
+overloaded driver at its pin instead of resizing a register, the
+`test_mode` tree in branches of eight units in both configurations
+(specification 10.3, 10.4 and 19), and the checks of the extra
+testbench's two runs inside the main testbench's `dr1_phase` and
+`rst_core`. Both configurations were rebuilt from those inputs on a new
+machine (runs L4-5 and 2L-5, run record "margins and closure of both
+configurations for release 1.2").
+
+- Closed by measurement: the main testbench alone catches 27 of 30
+  mutants and 18 of 20 in control logic at both lane counts without
+  mutant 9's proof (runs TB-2L, TB-L4); the derivative's worst slew and
+  load are 78.9% and 80.0% of their limits at the slow corner and its
+  SRAM outputs drive 12.15 fF at most (L4-5, `make
+  electrical-share`); setup +0.359 ns and hold +0.043 ns; SRAM input
+  hold cells 1,038 against L4-1's 1,869, with their cause; the ECO's
+  congestion count is its own round's.
+- Open: the derivative's port-register skew in `scan_shift` is 1.143 ns
+  against the target of 1.08 ns (reset release registers behind the
+  trunk and release gates); L4-5's sign-off had not finished (section
+  "Four-lane derivative"); 2L-5's sign-off had only begun, so the
+  two-lane figures below stay release 1.1's; `--release`, a clean-clone
+  `make signoff` of one commit for both configurations, the views of
+  the new builds and CI's time with its new split have not been run.
 
 The repository holds two configurations of the block, chosen with
 `CONFIG` (section Use): the two-lane block `llrf_core`, which is
@@ -50,7 +67,9 @@ unproved. The derivative's build of that commit failed only
 `electrical` (run L4-3). Later commits change the ECO script and give
 each configuration its ECO settings. The two-lane ECO rerun on commit
 9a7c4b9 wrote the same database as 2L-R's, byte for byte (run 2L-eco), so
-the two-lane sign-off of 2L-R and 2L-rel stands for the head's build.
+the two-lane sign-off of 2L-R and 2L-rel stands for commit 750c8d9. The
+head's flow builds a different two-lane database, which is not yet
+signed off.
 
 **Release 1.1 (commit bc1d0bc) is signed off: SIGNOFF PASS, and
 SIGNOFF PASS under `--release`.** It recovers idle power and setup
@@ -184,87 +203,56 @@ Known weak points, each listed where it was found:
 
 The four-lane derivative `llrf_core_l4` (specification, section 18) is
 the same RTL with `LLRF_N_LANES` = 4, a strobe every two cycles at
-57.5 MS/s and the statement's table of 2,048 slots in 2.28 ms, in an
-outline of its own computed by the outline rule from its first
-synthesis: 2,291.04 x 1,632.96 um, 3,741,177 um2. **It is not signed
-off.** Its latest complete build is that of commit 114ddf3 (`make gds
-CONFIG=llrf_core_l4 NUM_CORES=7`, rebuilt from the clock tree), judged
-with `signoff run signoff/llrf_core_l4.toml -j 7 --record` (run L4-3):
-SIGNOFF FAIL, 28 checks passing and `electrical` failing on 91 slew
-misses and one load miss at the slow corner. The fanout of the first
-pass (L4-1) is fixed by the clock-tree stage's split of wide clock nets,
-and the four-lane mutants now pass with margin through the extra
-testbench (27 of 30). The slew misses sit on the ECO's `test_mode` tree,
-one star net from the pin buffer to 29 unit buffers with 113 antenna
-diodes, and the load miss on a register whose net grew in the second
-ECO round's reroute. The ECO now builds a port's tree in branches of at
-most 8 units and upsizes registers from 70% of their load limit for the
-derivative (`ECO_SETTINGS` in the Makefile). That build (commit 9a7c4b9,
-run L4-4) has no slew miss and no register load miss; `signoff run
---only parasitics,corners,electrical,slack,clocks` on it leaves one load
-miss, an SRAM output at 64.32 fF of 64, with setup +0.295 ns, hold +0.040
-ns and the scan-shift port skew at 1.190 ns of 1.2. The other checks were
-not run on L4-4. `make own-checks CONFIG=llrf_core_l4` passed on L4-3's
-database, each check also rejecting its bad input. Run records
-"four-lane derivative, first full pass" (L4-1, L4-2) and "four-lane
-closure, extra testbench and both configurations" (L4-3).
+57.5 MS/s and the statement's table of 2,048 slots in 2.28 ms, in its
+frozen outline of 2,291.04 x 1,632.96 um (3,741,177 um2, now a goal of
+its limits). Its latest build is that of commit cccb615 from synthesis
+(`make gds CONFIG=llrf_core_l4 NUM_CORES=8`, run L4-5), judged with
+`signoff run signoff/llrf_core_l4.toml -j 8 --record`. When this commit was made the run had passed 22 checks
+(among them `electrical`, `slack`, `clocks`, `lvs`, `bench` and
+`coverage`) and failed none, and `drc`, `gatesim`, `rtl`, `mutants`,
+`power`, `ir`, `goals` and `record` had not yet reported, so the
+derivative is not signed off and its `record` row stays in
+`signoff/pending`.
+Run record "margins and closure of both configurations for release
+1.2".
 
-![llrf_core_l4 layout: the same array of twelve SRAMs, four lanes side by side above the ADC pins, the complex multiplier and feedback east of them, the control tier under the array](doc/images/llrf_core_l4_layout.png)
+![llrf_core_l4 layout: the same array of twelve SRAMs with the bank logic in strips under each macro, four lanes side by side above the ADC pins, the complex multiplier and feedback east of them, the control tier under the array](doc/images/llrf_core_l4_layout.png)
 
-The picture is drawn from the derivative's final database of run L4-1
-by `make readme-image CONFIG=llrf_core_l4`; L4-3 changed only the clock
-tree and the repairs after it.
+The picture is drawn from L4-5's final database by `make readme-image
+CONFIG=llrf_core_l4`.
 
-| Target (the specification's) | Bound | Four-lane, run L4-3 | State |
+The table gives the derivative's figures from L4-5, with L4-3's (the
+last complete run before) in brackets where they moved.
+
+| Target (the specification's) | Bound | Four-lane, run L4-5 | State |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | >= 0 in every mode | func +0.335 ns (typical +2.33, fast +3.09); scan_shift +17.08 ns | met |
-| Recovery and removal | >= 0 | recovery +3.57 ns, removal +0.123 ns at least | met |
-| Hold, every corner | >= 0 in every mode | func +0.040 ns, scan_shift +0.040 ns (fast) | met |
-| Slew, capacitance | Liberty's limits | slow corner: 91 pins over, worst `test_mode_buffer_22/A` 2.668 ns of 2.507; 1 pin over, `u_shadow/cfg[480]` Q 301.4 fF of 300. L4-4: no slew miss; 1 pin over, SRAM `A_DOUT[6]` 64.32 fF of 64 | open |
-| Fanout | at most 8 | worst 5 (L4-1: 16) | met |
-| Clock slew | <= 150 ps at the typical corner | 102.1 ps | met |
-| Port register skew | within the command's bound of the mean | func, slow: clk 0.410 ns of 0.5, pclk 0.270 ns of 0.6; scan_shift, slow: 0.958 ns of 1.2 | met |
-| Antennas | none | 0 nets | met |
-| LVS, DRC, routing, grid, placement, macros, parasitics, corners, structure, equivalence, crossings | sign-off | pass (DRC: no marker, density not checked) | met |
-| Netlist simulations, RTL match | sign-off | gatesim 24 of 24, rtl 7 of 7 | met |
+| Setup, slow corner, 5% OCV | >= +0.15 ns in func | func +0.359 ns (typical +2.42, fast +3.09); scan_shift +17.12 ns (L4-3: +0.335) | met |
+| Recovery and removal | >= 0 | recovery +2.75 ns, removal +0.106 ns at least | met |
+| Hold, every corner | >= +0.02 ns in both modes | func +0.043 ns, scan_shift +0.043 ns (fast; L4-3: +0.040) | met |
+| Slew and load, every corner | at most 90% of the Liberty limit | slow: worst slew 78.9% (1.98 of 2.51 ns), worst load 80.0% (0.24 of 0.3 pF); fast: 42.1% and 63.3%; SRAM outputs at most 12.15 fF of 64 (L4-3: 91 slew and 1 load misses; L4-4: 64.32 fF of 64) | met |
+| Clock slew | <= 150 ps at the typical corner | 98.8 ps after the first ECO round (L4-5r1; L4-3: 102.1 ps) | met |
+| Port register skew | at most 90% of the command's bound | first ECO round (L4-5r1), slow corner: clk 0.377 ns (target 0.45), pclk 0.239 ns (0.54), scan_shift 1.143 ns (1.08); L4-4: 0.471 and 1.190 ns | clk and pclk met; scan_shift open |
+| SRAM read and input hold | >= 0 | read +1.95 ns at least (slow), input hold +0.11 ns at least (ER, slow and fast); release 1.1: +0.98 and +0.09 | met |
+| SRAM input hold cells | the cause given | 1,038 of 2,180 hold cells at SRAM inputs (L4-1: 1,869); cause and fix in the run record | recorded |
+| Antennas, LVS, routing, grid, placement, macros, parasitics, corners, structure, equivalence, crossings | sign-off | pass | met |
 | Throughput, lanes | cycles per update + 8 x lanes <= 48; 4 lanes | 16 + 32 = 48; `bench_lanes` 4 | met |
 | Loop latency | <= 28 cycles | 24 cycles | met |
 | Learning pass over 2,048 slots | <= 8,000 cycles | 4,123 cycles | met |
-| Size | about 32,000 placed cells (limit 64,000, synthesis up to 1.5 times) | 60,623 synthesized (56,973 logic), 73,556 placed (plan: 62,000 and 76,000) | above the statement, within the limit |
-| Die area | the outline rule until the derivative's freeze | 3,741,177 um2 at 0.520 starting utilization; 57.2% at the end | recorded |
+| Size | about 32,000 placed cells (limit 64,000, synthesis up to 1.5 times) | 60,623 synthesized, 72,766 placed (L4-3: 73,556) | above the statement, within the limit |
+| Die area | <= 3,741,250 um2 | 3,741,177 um2; 57% at the end | met |
 | Flops behind clock gates | >= 90% | 98.9% (7,394 of 7,480) | met |
 | Pins, macro array, keep-outs, scan chains | specification sections 14, 15 and 18 | all pass; chains of 935 x 8 | met |
 | Scan shift through every chain | every scan_out returns its pattern | 8 chains, 0 mismatches, 3,996 cycles | met |
 | No unknown control output after reset | four-state simulation | every output known after reset; ID reads 0x4C4C0104 | met |
-| Partial-load power | <= 65% of flat-top | 58.3% (of 31.15 mW) | met |
-| Idle power | <= 15% of flat-top | 6.2% | met |
-| Static IR drop | <= 2% at 1.25 times flat-top power | VDD 0.860%, VSS 0.909%; sign-off `ir` 0.408% at flat-top | met |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16; 99.5% lines, 98.8% branches with the extra testbench (98.3% with the locked one alone); mutants 27 of 30 (90%) with the extra testbench, control 18 of 20 (90%) | met |
-| Record | a row in `runs/signoff.csv` | none yet | open |
+| Partial-load power | <= 65% of flat-top | 58.3% of 31.118 mW | met |
+| Idle power | <= 15% of flat-top | 6.0% | met |
+| Static IR drop | <= 2% at 1.25 times flat-top power | VDD 0.860%, VSS 0.891% | met |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | bench 16 of 16 and coverage pass in L4-5; mutants of the main testbench alone 27 of 30 (90%), control 18 of 20, mutant 9 unproved (run TB-L4) | met |
 
-The power, IR, gated-flop, scan and floorplan rows come from `make
-own-checks CONFIG=llrf_core_l4` on L4-3's database; power counts the
-SRAM accesses as release 1.1 does. Open, each a row of
-`signoff/pending`, and one weak point:
-
-- Load: L4-4's SRAM output at 64.32 fF of 64, which the ECO cannot
-  size; L4-3's slew and register misses are gone in L4-4.
-- Record: `runs/signoff.csv` holds the two-lane block's figures only;
-  the derivative's are written by a `--record` run that passes the
-  rest.
-- Mutants (weak point): the extra testbench catches survivors 6 (a Booth
-  digit of lane 2's sine coefficient) and 15 (the test-mode arm of the
-  core reset synchronizer), so `mutants` passes at 27 of 30 in CI and
-  in L4-3 whether or not the command proves mutant 9 equivalent. At a
-  release only the locked testbench counts: 26 of 30 with mutant 9
-  proved, which took 19 s of the proof's 25 s of processor time in L4-2,
-  and 25 of 30 without, as in L4-1, XB-L4 and L4-3. Survivors 17 and 25
-  take a zero Booth digit as minus zero and change no output.
-
-The hold cells of both configurations are split by cause in the run
-record (`make hold-cells`): release 1.1 has 2,969 (4.6% of its placed
-cells), the derivative 2,631 (3.6%), most of them at SRAM inputs (1,627
-and 1,869).
+The power, IR, gated-flop, scan, floorplan and electrical-share rows
+come from `make own-checks`, `make electrical-share` and `make
+sram-timing` with `CONFIG=llrf_core_l4` on L4-5's final database, each
+check also rejecting its bad input.
 
 ## Equivalence and IR drop figures
 
@@ -326,13 +314,16 @@ kit with its SRAM views at `$PDK_ROOT/ihp-sg13g2`.
 
 ## Use
 
-The test command is `make ci`. It runs `signoff run --only
-lock,design,bench,mutants,coverage` on both configurations
+The test command is `make ci`. It runs three jobs side by side, each at
+a thread count of its own (5, 5 and 5): `signoff run --only
+lock,design,bench,mutants,coverage` on each configuration
 (`signoff/llrf_core.toml` and `signoff/llrf_core_l4.toml`), and for the
 two-lane block the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, macro legality,
 supply connections), `signoff run --early` on the placed database, and
-the floorplan and scan check with its bad input.
+the floorplan and scan check with its bad input. Its time on a clean
+clone with this split has not been measured yet; the sequential version
+took 53.5 minutes (run CI-114ddf3).
 
 Every target serves both configurations through the variable `CONFIG`:
 `CONFIG=llrf_core` (the default) is the two-lane block and
@@ -349,11 +340,11 @@ folders below are the two-lane block's.
 |---|---|
 | `make synth` | ORFS synthesis with clock-gate inference, `build/llrf_core/1_synth.v` |
 | `make floorplan` | outline, SRAM array, pins, scan flops and grid, `2_floorplan.odb` |
-| `make place` | global placement in unit regions, scan chains, repair, detailed placement, `3_place.odb` |
-| `make cts` | clock trees of `sg13g2_buf_4` and `sg13g2_buf_8`, clock nets of more than 8 loads split, leaf slew buffers, `4_1_tree.odb`; then the delay chains rebuilt from delay cells, root gates of late port registers moved up their balancing chains, the `pclk` insertion delay, port budgets from the built tree, setup and hold repair, `4_cts.odb` |
+| `make place` | global placement in unit regions, SRAM read capture registers set under their pins, scan chains, repair, detailed placement, `3_place.odb` |
+| `make cts` | clock trees of `sg13g2_buf_4` and `sg13g2_buf_8`, clock nets of more than 8 loads split, leaf slew buffers, `4_1_tree.odb`; then the delay chains rebuilt from delay cells, the balancing chains ahead of the SRAM clock pins removed, root gates of late port registers moved up their balancing chains, the `pclk` insertion delay, port budgets from the built tree, setup and hold repair, `4_cts.odb` |
 | `make grt` | global route, antenna diodes, then repair on routed lengths with the diodes in place, `5_1_grt.odb` |
 | `make route` | fill, detailed route (saved as `5_2_route_first.odb`) and antenna rounds, `5_2_route.odb`; `ROUTE_RESUME=1` takes up the saved route for the rounds |
-| `make eco` | two rounds of slew, load, setup and hold repair on the parasitics that sign-off extracts from the database before each, with reroute and antenna rounds: `5_3_eco.odb`, `5_4_eco.odb`; `ECO_VIEW=func` leaves the shift-mode hold checks out; each configuration's `ECO_SETTINGS` give the branch size of an input port's buffer tree and the register upsizing bar |
+| `make eco` | two rounds of slew, load, setup and hold repair on the parasitics that sign-off extracts from the database before each, with reroute and antenna rounds: `5_3_eco.odb`, `5_4_eco.odb`; `ECO_VIEW=func` leaves the shift-mode hold checks out; `ECO_SETTINGS` give the branch size of an input port's buffer tree, the repair margin and the share of a limit above which a driver gets a buffer at its pin (specification, section 19) |
 | `make gds` | final database, DEF, netlist, SDC, SPEF and GDS, `6_final.*` |
 | `make final-image` | picture of the final GDS, `6_final.png` |
 | `make sram-timing` | worst SRAM read and input hold of each table, with the parasitics of the last sign-off run |
@@ -365,8 +356,9 @@ folders below are the two-lane block's.
 | `make antenna-diodes` | nets over the antenna rule on the first detailed route, as routed and with the global-route stage's diodes taken off |
 | `make added-cells` | cells that the flow added, by step and by cause (setup, hold, slew, load, ports, tree levels, antenna), read from the final database |
 | `make hold-cells` | the hold delay cells of the final database (`DB` names another) by cause: SRAM inputs, port inputs, scan paths, gated-branch skew, other; `make test-hold-cells` shows it failing on a cut hold cell |
-| `make signoff` | every result from a clean checkout to GDS, then the sign-off command and the project's own checks |
-| `make own-checks` | check-floorplan, scan-sim, xprop-sim, power-report, gated-flops, each with its bad input |
+| `make signoff` | every result from a clean checkout to GDS, then the sign-off command with `--record` and the project's own checks; without `CONFIG` both configurations side by side, each with `NUM_CORES` threads |
+| `make own-checks` | check-floorplan, scan-sim, xprop-sim, power-report, gated-flops and electrical-share, each with its bad input |
+| `make electrical-share` | every pin's slew and load as a share of its Liberty limit at the slow and fast corners, on the parasitics of the last sign-off run, against the specification's 90%; `make test-electrical-share` shows it failing a bar of 50% |
 | `make ci` | the checks above, as CI runs them |
 
 A stage reruns only when the content of its inputs changes. From a
