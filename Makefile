@@ -549,7 +549,7 @@ ci:
 	$(MAKE) -j 3 --output-sync=target ci-sources-llrf_core ci-sources-llrf_core_l4 ci-layout
 	@echo "5 passed, 0 failed"
 
-ci-sources-%:
+ci-sources-llrf_core ci-sources-llrf_core_l4: ci-sources-%:
 	signoff run signoff/$*.toml -j $(CI_SOURCE_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff_ci_$*
 
 ci-layout:

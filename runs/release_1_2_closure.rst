@@ -151,13 +151,13 @@ limit on sign-off's parasitics of the final database. It fails a bar of
 50% on the slow corner, as ``make test-electrical-share`` checks.
 
 ==================================  =====================  =====================
-Figure                              L4-4 / release 1.1     L4-5
+Figure                              Before                 L4-5
 ==================================  =====================  =====================
-Worst load, slow corner             64.32 of 64 fF         80.0% (u_learn/er_addr[8] Q, 0.24 of 0.3 pF)
-Worst slew, slow corner             under 2.507 ns         78.9% (wire2452/A, 1.98 of 2.51 ns)
+Worst load, slow corner             64.32 of 64 fF (L4-4)  80.0% (u_learn/er_addr[8] Q, 0.24 of 0.3 pF)
+Worst slew, slow corner             2.668 ns (L4-3)        78.9% (wire2452/A, 1.98 of 2.51 ns)
 Worst load, fast corner             not read               63.3%
 Worst slew, fast corner             not read               42.1% (an SRAM ``A_WEN``)
-Worst SRAM output load              64.32 fF               12.15 fF (19.0%)
+Worst SRAM output load              64.32 fF (L4-4)        12.15 fF (19.0%)
 ==================================  =====================  =====================
 
 The typical corner was read only through the sign-off command's
