@@ -249,6 +249,7 @@ L4-5old     the ECO of commit 750c8d9 (settings 8 and 0.7) on L4-5's routed data
             signoff/llrf_core.toml -j 7 --record``
 ==========  ====================================================================================
 
-Not run in this session: ``--release`` on either configuration, the
+Not finished or not run in this session: L4-5's ``drc``, goals and record and
+most of 2L-5's sign-off (both were still running), ``--release`` on either configuration, the
 two-lane own checks, ``make views`` and ``make check-views`` on either
 build, a clean-clone ``make signoff``, and CI's time on a clean clone.

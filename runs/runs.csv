@@ -91,3 +91,5 @@ L4-5r1,cccb615,4,signoff run --only parasitics clocks on 5_3_eco.odb of L4-5,606
 L4-5old,750c8d9 eco.tcl on L4-5's 5_2_route.odb,4,first ECO round of the old script (settings 8 and 0.7) then signoff run --only parasitics clocks,60623,,57,,,,,,3741177,378 registers resized; 1470 nets rerouted (710 with the new ECO); port skew slow clk 0.381 pclk 0.241 shift 1.217 ns over the bound of 1.2 (release register 5.144 against a mean of 3.927)
 TB-2L,cccb615,2,signoff run --only bench mutants coverage with a scratch configuration without the extra bench -j 3,,,,,,,,,,main testbench alone: bench 16 of 16 in 26.8 s; mutants 27 of 30 (90%) control 18 of 20 with mutant 9 unproved (release 1.1's testbench 26 of 30); 99.52% lines 98.75% branches; survivors 9 17 24
 TB-L4,cccb615,4,signoff run --only bench mutants with a scratch configuration without the extra bench -j 3,,,,,,,,,,main testbench alone: bench 16 of 16 in 20.2 s; mutants 27 of 30 (90%) control 18 of 20 with mutant 9 unproved (release 1.1's testbench 25 of 30); survivors 9 17 25
+L4-5,cccb615,4,make gds CONFIG=llrf_core_l4 NUM_CORES=8 from synthesis then signoff run signoff/llrf_core_l4.toml -j 8 --record (not finished at the stop),60623,72766,57,0.359,0.00,0.043,0,,3741177,27 checks passed and none failed after 137 min (drc goals record not reported); worst slew 78.9% worst load 80.0% of their limits (slow); SRAM outputs 12.15 fF at most; hold cells 2180 (1038 at SRAM inputs); ECO round 2: 12 drivers over 80% 59 nets rerouted 0 congestion markers; own checks pass (flat-top 31.118 mW partial 58.3% idle 6.0% IR 0.860/0.891%); sram-timing read +1.95 hold +0.11 ns
+2L-5,cccb615,2,make gds CONFIG=llrf_core NUM_CORES=4 from synthesis then signoff run signoff/llrf_core.toml -j 7 --record (not finished at the stop),52888,,57,,,,,,3542030,GDS reached; ECO round 1 before: setup -0.384 ns 53 slew and 9 load misses; 71 drivers buffered; round 2 before: setup +0.333 ns 0 misses 5 drivers buffered; sign-off passed 9 checks and none failed when stopped

@@ -40,8 +40,9 @@ configurations for release 1.2").
   congestion count is its own round's.
 - Open: the derivative's port-register skew in `scan_shift` is 1.143 ns
   against the target of 1.08 ns (reset release registers behind the
-  trunk and release gates); L4-5's sign-off had not finished (section
-  "Four-lane derivative"); 2L-5's sign-off had only begun, so the
+  trunk and release gates); L4-5's sign-off had passed 27 checks and not
+  finished `drc`, the goals and `record` (section "Four-lane
+  derivative"); 2L-5's sign-off had passed 9 checks and not finished, so the
   two-lane figures below stay release 1.1's; `--release`, a clean-clone
   `make signoff` of one commit for both configurations, the views of
   the new builds and CI's time with its new split have not been run.
@@ -207,11 +208,11 @@ the same RTL with `LLRF_N_LANES` = 4, a strobe every two cycles at
 frozen outline of 2,291.04 x 1,632.96 um (3,741,177 um2, now a goal of
 its limits). Its latest build is that of commit cccb615 from synthesis
 (`make gds CONFIG=llrf_core_l4 NUM_CORES=8`, run L4-5), judged with
-`signoff run signoff/llrf_core_l4.toml -j 8 --record`. When this commit was made the run had passed 22 checks
-(among them `electrical`, `slack`, `clocks`, `lvs`, `bench` and
-`coverage`) and failed none, and `drc`, `gatesim`, `rtl`, `mutants`,
-`power`, `ir`, `goals` and `record` had not yet reported, so the
-derivative is not signed off and its `record` row stays in
+`signoff run signoff/llrf_core_l4.toml -j 8 --record`. When this commit was made, after 137 minutes, the run had
+passed 27 checks (among them `electrical`, `slack`, `clocks`, `lvs`,
+`gatesim`, `rtl`, `bench`, `coverage`, `mutants`, `power` and `ir`) and
+failed none, and `drc`, the goals and `record` had not yet reported, so
+the derivative is not signed off and its `record` row stays in
 `signoff/pending`.
 Run record "margins and closure of both configurations for release
 1.2".
