@@ -227,7 +227,7 @@ before its incremental route. L4-5's second round read::
 ``make ci`` now runs the sources, bench and mutants of each
 configuration and the two-lane flow through global placement as three
 jobs side by side, at 5 threads each. Its time on a clean clone was not
-measured in this session; CI-114ddf3 took 53.5 minutes with the jobs in
+measured yet; CI-114ddf3 took 53.5 minutes with the jobs in
 sequence.
 
 8. Runs
@@ -249,7 +249,7 @@ L4-5old     the ECO of commit 750c8d9 (settings 8 and 0.7) on L4-5's routed data
             signoff/llrf_core.toml -j 7 --record``
 ==========  ====================================================================================
 
-Not finished or not run in this session: L4-5's ``drc``, goals and record and
+Not finished or not run for this record: L4-5's ``drc``, goals and record and
 most of 2L-5's sign-off (both were still running), ``--release`` on either configuration, the
 two-lane own checks, ``make views`` and ``make check-views`` on either
 build, a clean-clone ``make signoff``, and CI's time on a clean clone.
