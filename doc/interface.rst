@@ -331,8 +331,8 @@ STATUS         3      LEARN_ACTIVE      bit                 a learning pass runs
 STATUS         4      HANDSHAKE_BUSY    bit                 a handshake is in progress
 EVENTS         0      TRIG_IGNORED      sticky              a trigger was ignored
 EVENTS         1      STROBE_FAST       sticky              a strobe came before R cycles
-EVENTS         2      INT_SAT           sticky              the integrator was clamped
-EVENTS         3      DRIVE_SAT         sticky              a drive component was saturated
+EVENTS         2      INT_SAT           sticky              the integrator sum lay beyond +-LIM x 64
+EVENTS         3      DRIVE_SAT         sticky              a drive sum lay outside the 16-bit range
 PASS_CYCLES    15:0   PASS_CYCLES       unsigned  0         core cycles of the last learning pass
 PULSE_COUNT    15:0   PULSE_COUNT       unsigned  0         pulses ended since the core reset, modulo 65,536
 PULSE_LEN      10:0   PULSE_LEN         unsigned  0         L - 1, so L is 1 to 2,048

@@ -235,8 +235,9 @@ KP and KI are 16-bit with 12 fraction bits and serve I and Q alike. The
 integrator N is 24 bits with 6 fraction bits, starts each pulse at 0 and
 saturates at the unsigned limit LIM of register ``INT_LIMIT``. The new value of N is
 used in the same update. M11 to M22 have 14 fraction bits (1.0 is 0x4000).
-A clamp of the integrator sets the event ``INT_SAT`` and a saturation of D
-the event ``DRIVE_SAT``.
+``INT_SAT`` is set when the sum NI + ((EI * KI) >>> 6) lies beyond
++-LIM * 64, ``DRIVE_SAT`` when (YI >>> 2) + FFI lies outside the 16-bit range
+(I or Q).
 
 4.6 Drive and diagnostic stream
 -------------------------------
