@@ -684,9 +684,10 @@ transfer ends with ``apb_pslverr``, which rises together with ``apb_pready``
 on the first ``pclk`` edge after CORE_RESET is set, 40 to 60 ns after
 ``rst_n`` falls, or up to 80 ns when the first flop of the flag's
 synchronizer resolves late. The core does not acknowledge such a request, so
-no later transfer is ended by it. CFG_VALID is 0 from the edge where
-CORE_RESET is set, or one edge either side, and stays 0 through the reload
-until the next accepted commit. A table write that the core had begun before
+no later transfer is ended by it. CFG_VALID reads 0 from the second ``pclk``
+edge after ``rst_n`` falls, or the third when the first flop of its
+synchronizer resolves late, and stays 0 through the reload until the next
+accepted commit. A table write that the core had begun before
 ``rst_n`` fell may or may not be done, and the tables are undefined after the
 reset in any case. A transfer that the core had answered before ``rst_n``
 fell ends with that answer or with ``apb_pslverr``, and a commit that ends
