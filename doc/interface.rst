@@ -390,7 +390,7 @@ LEARN_ACTIVE        follows the core within three ``pclk`` edges. In the core it
 ==================  ==========================================================================
 
 EVENTS, PASS_CYCLES and PULSE_COUNT are snapshots of the core, at most 32
-``pclk`` cycles old. The snapshot reads 0 while the APB side sees the core
+``pclk`` cycles old at the edge that ends the read's setup phase. The snapshot reads 0 while the APB side sees the core
 in reset and after an APB reset, until the first snapshot taken after it.
 EVENTS bits are set by the core and cleared by a core reset and by every
 accepted commit, never by a write. The commit clears them on the edge after

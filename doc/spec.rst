@@ -350,7 +350,8 @@ core works only from its own copy, the shadow, which is loaded as a whole by
 a commit. Reading a configuration register returns the APB copy.
 
 STATUS is read in the APB domain without waiting. EVENTS, PASS_CYCLES and
-PULSE_COUNT are snapshots of core values, at most 32 ``pclk`` cycles old.
+PULSE_COUNT are snapshots of core values, at most 32 ``pclk`` cycles old at
+the edge that ends the read's setup phase.
 EVENTS bits are sticky and cleared by every accepted commit when its copy
 counts. CMD reads 0.
 
