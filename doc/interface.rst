@@ -234,7 +234,8 @@ Write of CMD without COMMIT or LEARN_START                    none
 Write of CTRL or a configuration register                     none, or while a handshake is in progress,
                                                               up to the edge after the one at which it ends
 Write of CMD with COMMIT or LEARN_START                       at most 16, counted from the end of any
-                                                              handshake in progress
+                                                              handshake in progress or of a reload that is
+                                                              due
 Table access                                                  at most 16
 Table access to FF or ER while a learning pass runs           until the pass ends, then at most 16
 ============================================================  ==============================================
