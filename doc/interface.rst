@@ -701,6 +701,8 @@ resolve late. With ``rst_n`` low for 100 ns or more it is from core edge 5.
 A table access or the reload that reaches the core earlier waits, within the
 wait states of section 4.2.
 
-Two core resets must be at least 200 ns apart, from the rise of ``rst_n`` to
-its next fall. With less, a request that the APB side raised between the
+``pclk`` must run at 30 MHz or faster. With a slower ``pclk``, ``rst_n`` must
+stay low for at least one ``pclk`` period, or the APB side can miss the
+reset. Two core resets must be at least 200 ns apart, from the rise of
+``rst_n`` to its next fall. With less, a request that the APB side raised between the
 two resets can be taken after the second one.

@@ -506,7 +506,9 @@ registers on ``pclk`` are not affected by a core reset, and writes to them
 are only held while the reload copies them.
 
 ``rst_n`` must stay low for at least one ``clk`` period, and a core reset
-must follow every use of test mode before the core runs. A runt pulse
+must follow every use of test mode before the core runs. ``pclk`` must run
+at 30 MHz or faster. With a slower ``pclk``, ``rst_n`` must stay low for at
+least one ``pclk`` period, or the APB side can miss the reset. A runt pulse
 can clear some release registers and miss others, and a scan load leaves
 them with any values. The release gate opens only while the trunk's own
 release register is cleared, so a unit whose release register is 0 while
