@@ -274,8 +274,9 @@ counts from the first strobe after that.
 -------------------
 
 ``trig_pulse`` must be high for one ``clk`` cycle a trigger, synchronous to
-``clk`` at the block's pin. A level held for k cycles is k triggers, of
-which at most one is accepted. The core acts on a trigger at the edge after
+``clk`` at the block's pin. A level held for k cycles is k triggers, each
+handled as below, so a level that outlasts a pulse and its learning pass
+starts another pulse. The core acts on a trigger at the edge after
 the one that samples it. A trigger is ignored, and sets
 EVENTS.TRIG_IGNORED, while a pulse or learning pass runs, while the
 configuration is invalid, and at the edges set out for a configuration

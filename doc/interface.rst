@@ -137,7 +137,8 @@ LEARN_START, and the pulse then uses the new shadow. Otherwise it is
 ignored at the edge where the copy ends (section 8.4). Every other
 trigger is ignored and sets ``EVENTS.TRIG_IGNORED``, except during a core
 reset, when it is ignored without an event. A level held for k cycles is k
-triggers, of which at most one is accepted.
+triggers, each handled as above, so a level that outlasts a pulse and its
+learning pass starts another pulse.
 
 3.3 Pulse timing
 ----------------
