@@ -113,16 +113,15 @@ modes  = ["func"]
 reason = "APB reset, asserted at once and released through its reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["u_bridge.core_alive"]
-modes  = ["func"]
-reason = "the core's out-of-reset flag clears the APB side's handshake synchronizers while the core is in reset"
+reason = "the core's out-of-reset flag, a level, into the CORE_RESET synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.cfg_apb", "u_apb.learn_en", "u_apb.commit_learn"]
 to     = ["u_shadow.cfg", "u_shadow.learn_held"]
-reason = "configuration registers, held by the APB side while a handshake is open, copied when the synchronized commit request has stayed up three cycles"
+reason = "configuration registers, held by the APB side while a handshake is open, copied on the first edge of the synchronized commit request, and counted if the request stays up three more cycles"
 
 [[crossing]]
 scheme = "qualified"
