@@ -148,7 +148,7 @@ moved.
 | Throughput | cycles per update + 8 x lanes <= 48 | 32 + 16 = 48 | bench `workload`, R1.1-record | met |
 | Loop latency | <= 28 cycles | 24 cycles | bench `workload`, R1.1-record | met |
 | Learning pass over 2,048 slots | <= 8,000 cycles | 4,123 cycles | bench `learn_full`, R1.1-record | met |
-| Size | about 32,000 placed cells (limit 64,000, synthesis up to 1.5 times) | 52,888 synthesized (49,993 logic), 64,986 placed (696 of them antenna diodes; 1.0: 67,273 with 2,288) | R1.1-record | above the plan, within the limit |
+| Size | about 32,000 placed cells (plan); the sign-off bar bounds synthesized cells at 1.5 times the setting of 64,000 | 52,888 synthesized (49,993 logic), 64,986 placed (696 of them antenna diodes; 1.0: 67,273 with 2,288) | R1.1-record | synthesized cells within the bar; placed cells above both the plan and the setting |
 | Die area | <= 3,542,100 um2 (the frozen outline) | 3,542,030 um2, 2,225.76 x 1,591.38 um; 57% at the end | R1.1-record | met |
 | Flops behind clock gates | >= 90% | 98.8% (6,954 of 7,040; 1.0: 98.5%) | gated-flops, R1.1-own | met |
 | Pins, macro array, keep-outs, scan chains | specification sections 14 and 15 | all pass; chains of 880 x 8 | check-floorplan, R1.1-own | met |
@@ -239,7 +239,7 @@ last complete run before) in brackets where they moved.
 | Throughput, lanes | cycles per update + 8 x lanes <= 48; 4 lanes | 16 + 32 = 48; `bench_lanes` 4 | met |
 | Loop latency | <= 28 cycles | 24 cycles | met |
 | Learning pass over 2,048 slots | <= 8,000 cycles | 4,123 cycles | met |
-| Size | about 32,000 placed cells (limit 64,000, synthesis up to 1.5 times) | 60,623 synthesized, 72,766 placed (L4-3: 73,556) | above the statement, within the limit |
+| Size | about 32,000 placed cells (plan); the sign-off bar bounds synthesized cells at 1.5 times the setting of 64,000 | 60,623 synthesized, 72,766 placed (L4-3: 73,556) | synthesized cells within the bar; placed cells above both the plan and the setting |
 | Die area | <= 3,741,250 um2 | 3,741,177 um2; 57% at the end | met |
 | Flops behind clock gates | >= 90% | 98.9% (7,394 of 7,480) | met |
 | Pins, macro array, keep-outs, scan chains | specification sections 14, 15 and 18 | all pass; chains of 935 x 8 | met |
