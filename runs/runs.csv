@@ -93,3 +93,5 @@ TB-2L,cccb615,2,signoff run --only bench mutants coverage with a scratch configu
 TB-L4,cccb615,4,signoff run --only bench mutants with a scratch configuration without the extra bench -j 3,,,,,,,,,,main testbench alone: bench 16 of 16 in 20.2 s; mutants 27 of 30 (90%) control 18 of 20 with mutant 9 unproved (release 1.1's testbench 25 of 30); survivors 9 17 25
 L4-5,cccb615,4,make gds CONFIG=llrf_core_l4 NUM_CORES=8 from synthesis then signoff run signoff/llrf_core_l4.toml -j 8 --record (not finished at the stop),60623,72766,57,0.359,0.00,0.043,0,,3741177,27 checks passed and none failed after 137 min (drc goals record not reported); worst slew 78.9% worst load 80.0% of their limits (slow); SRAM outputs 12.15 fF at most; hold cells 2180 (1038 at SRAM inputs); ECO round 2: 12 drivers over 80% 59 nets rerouted 0 congestion markers; own checks pass (flat-top 31.118 mW partial 58.3% idle 6.0% IR 0.860/0.891%); sram-timing read +1.95 hold +0.11 ns
 2L-5,cccb615,2,make gds CONFIG=llrf_core NUM_CORES=4 from synthesis then signoff run signoff/llrf_core.toml -j 7 --record (not finished at the stop),52888,,57,,,,,,3542030,GDS reached; ECO round 1 before: setup -0.384 ns 53 slew and 9 load misses; 71 drivers buffered; round 2 before: setup +0.333 ns 0 misses 5 drivers buffered; sign-off passed 9 checks and none failed when stopped
+XC-2L,410740f (flow and RTL of 1365eac),2,signoff run signoff/llrf_core.toml --only crossings -D stage=3_place -j 4 on a build to detailed placement,52888,,,,,,,,,crossings 13 of 13 items pass on the changed entries (888 crossings); u_bridge.core_alive checked as a synchroniser into u_apb.u_core_up.stage (1 crossing); qualified/u_apb.cfg_apb 747 crossings; the same at global placement
+XC-L4,410740f (flow and RTL of 1365eac),4,signoff run signoff/llrf_core_l4.toml --only crossings -D stage=3_place -j 4 on a build to detailed placement,60623,,,,,,,,,crossings 13 of 13 items pass on the changed entries; u_bridge.core_alive checked as a synchroniser into u_apb.u_core_up.stage (1 crossing); the same at global placement
