@@ -17,7 +17,7 @@ Metal5 straps over the macros and the TopMetal1 straps of the grid.
 
 ## Status
 
-Release 1.2 is in progress and not yet made. The head's flow and
+Release 1.2 has not been made. The head's flow and
 testbench (commits a13280d and cccb615) change what both
 configurations build: SRAM read capture registers placed under their
 pins, the tree builder's balancing chains ahead of the SRAM clock pins
